@@ -65,7 +65,12 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # Chains are stitched by location after timing-driven global placement, so
 # repair and legalization also see the scan nets.
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
-export PLACE_DENSITY = 0.60
+# The standard cells fill about 13% of the area outside the macros. At the
+# platform's 0.60 the placer packed them into the middle of the central
+# channel, where bins after the tree and hold repair reached 95% and the first
+# detailed routing pass left over 20,000 violations on M2 and M3. At 0.40 no
+# 5 um bin passes 75% after the tree (flow/scripts/density_report.tcl).
+export PLACE_DENSITY = 0.40
 
 # FINAL REPORT
 # The platform gives M8 and M9 no resistance, which stops the flow's own drop

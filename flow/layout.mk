@@ -17,11 +17,7 @@ export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export HOLD_SLACK_MARGIN = 15
 
 # GLOBAL ROUTE
-# A buffer of the repair after global routing could not be legalized
-# (DPL-0036). The pin channel of the single column holds no rows, because the
-# tap rule removes row segments under 14 um, so a buffer that lands by those
-# pins has no site within reach. Timing is repaired after the tree only,
-# until that channel gets rows.
-export SKIP_INCREMENTAL_REPAIR = 1
+# The repair after global routing runs again now that engine 6's channel holds
+# rows.
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/post_global_route.tcl
