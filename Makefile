@@ -11,7 +11,7 @@ FLOW_SCRIPTS := $(sort $(wildcard flow/scripts/*.tcl))
 SDC := $(sort $(wildcard constraints/*.sdc))
 
 .PHONY: all test cases model-test bench function synth floorplan place place-timing floorplan-image place-image early ir-estimate clean FORCE
-.PHONY: cts route finish corner-timing check-port-skew check-port-skew-fault
+.PHONY: density-report cts route eco finish corner-timing check-port-skew check-port-skew-fault views signoff check-idle-power-final
 .PHONY: checks check-faults check-floorplan check-floorplan-fault check-scan check-scan-fault check-xprop check-xprop-fault
 .PHONY: check-gating check-gating-fault check-vt check-vt-fault check-idle-power check-idle-power-fault check-idle-sram-fault
 
@@ -59,17 +59,26 @@ $(STAMPS)/place.done: $(STAMPS)/floorplan.done $(STAMPS)/place.inputs
 LAYOUT := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/layout.mk ENGINES=$(ENGINES)
 CTS_INPUTS := flow/layout.mk $(addprefix flow/scripts/,clock_tree.tcl post_cts.tcl sram_hold_buffers.tcl)
 ROUTE_INPUTS := $(addprefix flow/scripts/,pre_global_route.tcl post_global_route.tcl)
+ECO_INPUTS := flow/scripts/eco_extract.tcl flow/scripts/eco.tcl
 FINISH_INPUTS := flow/scripts/mesh_rc.tcl
 
 $(STAMPS)/cts.done: $(STAMPS)/place.done $(STAMPS)/cts.inputs
 	$(LAYOUT) do-cts
 	touch $@
 
+# Routing keeps its routed and filled database as 5_route_routed.odb, which
+# the ECO stage reads, so that a new ECO starts again from routing's result.
 $(STAMPS)/route.done: $(STAMPS)/cts.done $(STAMPS)/route.inputs
 	$(LAYOUT) do-route
+	cp $(RESULTS)/5_route.odb $(RESULTS)/5_route_routed.odb
 	touch $@
 
-$(STAMPS)/finish.done: $(STAMPS)/route.done $(STAMPS)/finish.inputs
+$(STAMPS)/eco.done: $(STAMPS)/route.done $(STAMPS)/eco.inputs
+	$(LAYOUT) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
+	$(LAYOUT) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	touch $@
+
+$(STAMPS)/finish.done: $(STAMPS)/eco.done $(STAMPS)/finish.inputs
 	$(LAYOUT) do-finish do-gds
 	touch $@
 
@@ -78,6 +87,7 @@ floorplan: $(STAMPS)/floorplan.done
 place: $(STAMPS)/place.done
 cts: $(STAMPS)/cts.done
 route: $(STAMPS)/route.done
+eco: $(STAMPS)/eco.done
 finish: $(STAMPS)/finish.done
 
 # REPORTS
@@ -97,6 +107,10 @@ corner-timing:
 	    $(LAYOUT) run RUN_SCRIPT=$(CURDIR)/flow/scripts/corner_timing.tcl CORNERS=$$corner \
 	    RUN_LOG_NAME_STEM=$(STAGE)_timing_$$corner || exit 1; \
 	done
+
+# Local cell density in 5 um bins of a stage's database (STAGE=3_place, 4_cts...).
+density-report:
+	ODB=$(RESULTS)/$(STAGE).odb openroad -exit -no_init -no_splash -threads 1 flow/scripts/density_report.tcl
 
 # CHECKS ON THE CLOCK TREE
 # Port-register skew and insertion delay, at each corner in a session of its own.
@@ -120,11 +134,15 @@ place-image: place
 	  openroad -no_init -gui -threads 2 -exit flow/scripts/place_image.tcl
 
 # CHECKS ON THE PLACED DATABASE
+CHECK_STAGE ?= 3_place
+CHECK_DB := $(RESULTS)/$(CHECK_STAGE).odb
+CHECK_DEP := $(if $(filter 6_final,$(CHECK_STAGE)),finish,place)
+
 early: place
 	signoff run $(CONFIG) --early $(RESULTS)/3_place.odb --out build/signoff/early
 
-check-floorplan: place
-	ODB=$(RESULTS)/3_place.odb ENGINES=$(ENGINES) FLOW_CONFIG=flow/config.mk \
+check-floorplan: $(CHECK_DEP)
+	ODB=$(CHECK_DB) ENGINES=$(ENGINES) FLOW_CONFIG=flow/config.mk \
 	  openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
 
 # The rule check must fail on a placed database with a pin moved to the wrong edge.
@@ -135,13 +153,14 @@ check-floorplan-fault: place
 	grep -q "^FAIL pins/key_valid" build/checks/floorplan_fault.log
 
 # OWN CHECKS
-# Each check also has a bad input on which it must fail.
+# Each check also has a bad input on which it must fail. The checks on a
+# database read the placed one unless CHECK_STAGE=6_final names the routed one.
 checks: check-floorplan check-scan check-xprop check-gating check-vt check-idle-power
 
 check-faults: check-floorplan-fault check-scan-fault check-xprop-fault check-gating-fault check-vt-fault check-idle-power-fault check-idle-sram-fault
 
-check-scan: place
-	scripts/scan_shift_sim.sh $(RESULTS)/3_place.odb build/checks/scan
+check-scan: $(CHECK_DEP)
+	scripts/scan_shift_sim.sh $(CHECK_DB) build/checks/scan_$(CHECK_STAGE)
 
 check-scan-fault: place
 	scripts/scan_shift_sim.sh --case tests/cases/scan_broken_chain.sed --expect-fail $(RESULTS)/3_place.odb build/checks/scan_broken
@@ -159,16 +178,16 @@ check-xprop-fault:
 	! scripts/check_xprop.sh --engines $(ENGINES) --rtl build/checks/xprop_fault/rtl --out build/checks/xprop_fault/run > build/checks/xprop_fault.log
 	grep -q "^XCHECK unknown result_valid" build/checks/xprop_fault.log
 
-check-gating: place
-	python3 scripts/check_gating.py $(RESULTS)/3_place.odb
+check-gating: $(CHECK_DEP)
+	python3 scripts/check_gating.py $(CHECK_DB)
 
 check-gating-fault:
 	mkdir -p build/checks
 	! python3 scripts/check_gating.py tests/cases/gating_low_share.v > build/checks/gating_fault.log
 	grep -q "^GATING CHECK FAIL: 90.00%" build/checks/gating_fault.log
 
-check-vt: place
-	python3 scripts/check_vt_share.py $(RESULTS)/3_place.odb
+check-vt: $(CHECK_DEP)
+	python3 scripts/check_vt_share.py $(CHECK_DB)
 
 check-vt-fault:
 	mkdir -p build/checks
@@ -185,6 +204,12 @@ check-idle-power-fault: synth
 	! python3 scripts/check_idle_power.py --netlist build/checks/idle_power_fault/netlist.v --out build/checks/idle_power_fault/run > build/checks/idle_power_fault.log
 	grep -q "^IDLE POWER CHECK FAIL: idle standard-cell power" build/checks/idle_power_fault.log
 
+# On the routed database: the final netlist with its tree and hold buffers, and
+# the flow's extracted parasitics.
+check-idle-power-final: finish
+	python3 scripts/check_idle_power.py --odb $(RESULTS)/6_final.odb --spef $(RESULTS)/6_final.spef \
+	  --out build/checks/idle_power_final
+
 # The idle check must also fail when one engine's SRAM clock gate is held open.
 check-idle-sram-fault: synth
 	mkdir -p build/checks/idle_sram_fault
@@ -199,6 +224,39 @@ ir-estimate: place
 	QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) IR_DB=$(RESULTS)/3_place.odb \
 	  IR_REPORTS=build/ir_estimate/engines$(ENGINES) IR_IMAGE=runs/ir_estimate_engines$(ENGINES).png \
 	  openroad -no_init -gui -threads 4 -exit flow/scripts/ir_estimate.tcl
+
+# HAND-OFF VIEWS
+# Timing models one corner a session, the abstract, netlist, parasitics,
+# constraints and GDS of the routed block (doc/integration.rst).
+VIEWS := build/views/engines$(ENGINES)
+views: finish
+	rm -rf $(VIEWS)
+	for corner in slow fast; do \
+	  VIEWS_DIR=$(CURDIR)/$(VIEWS) VIEWS_SDC=$(CURDIR)/constraints/func.sdc \
+	    $(LAYOUT) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl CORNERS=$$corner \
+	    RUN_LOG_NAME_STEM=6_views_$$corner || exit 1; \
+	done
+	cp constraints/func.sdc constraints/interface.sdc $(VIEWS)/
+	cp $(RESULTS)/6_final.gds $(VIEWS)/acl_slice.gds
+	for view in acl_slice_slow.lib acl_slice_fast.lib acl_slice.lef acl_slice.v acl_slice.spef acl_slice.gds; do \
+	  test -s $(VIEWS)/$$view || { echo "VIEWS missing $$view"; exit 1; }; \
+	done
+
+# SIGN-OFF
+# Every stage to GDS, the sign-off command in both modes, the own checks on the
+# routed database, the timing and skew reports one corner a session, and the
+# hand-off views. Each part runs even when an earlier one fails; the target
+# fails if any did. SIGNOFF PASS alone signs the block off.
+SIGNOFF_OUT := build/signoff/full
+signoff: finish
+	status=0; \
+	mkdir -p build/signoff; \
+	signoff run $(CONFIG) -j 8 --out $(SIGNOFF_OUT) > $(SIGNOFF_OUT).log 2>&1 || status=1; \
+	tail -n 1 $(SIGNOFF_OUT).log; \
+	$(MAKE) --no-print-directory -k CHECK_STAGE=6_final STAGE=6_final \
+	  check-floorplan check-scan check-xprop check-gating check-vt check-idle-power-final \
+	  corner-timing check-port-skew views || status=1; \
+	exit $$status
 
 clean:
 	rm -rf build/flow build/stamps build/signoff build/checks

@@ -21,8 +21,12 @@ foreach net [$block getNets] {
   }
 }
 if {$routed} {
+  # The extraction reaches the timer only through a SPEF file.
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef $::env(OBJECTS_DIR)/$::env(STAGE)_$corner.spef
+  write_spef $spef
+  read_spef $spef
   set parasitics extracted
 } elseif {[grt::have_routes]} {
   estimate_parasitics -global_routing
