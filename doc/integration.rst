@@ -14,7 +14,7 @@ Outline
 -------
 
 The outline is derived from the synthesized netlist at 53% utilization and a die aspect of 1.4 to 1.
-It is fixed at RTL freeze, which has not been declared yet, so the die can still change with the netlist.
+It is fixed at RTL freeze, commit caa0772 (see *ACL slice implementation plan*, RTL freeze).
 
 .. list-table::
    :header-rows: 1

@@ -485,7 +485,12 @@ The limit is 3% on each rail at 1.25 times the virus power.
 Static drop is linear in load current, which makes this 3 / 1.25 = 2.4% at the virus power, or 16.8 mV at 0.7 V (typical corner).
 The 3% is the share of the block, counted from the bump, and the drop above the bumps belongs to the chip.
 
-.. list-table:: Virus power and current
+Each SRAM counts at 6 mW when it is read in every cycle (estimate).
+The kit's Liberty view gives an SRAM read in every cycle 2.82 mW: 1.345 pJ on each edge of the clock pin at 1 GHz, 2.69 mW, and 0.13 mW of leakage.
+The sign-off run adds the rest to each instance, 6.0 - 2.82 = 3.18 mW, through [power] macro_mw in signoff/acl_slice.toml, and takes the power over the virus run's window (from its FIGURE virus_start_ns to virus_end_ns), in which every SRAM is read in every cycle.
+Power and drop that include the SRAMs are therefore estimates.
+
+.. list-table:: Virus power and current, as planned
    :header-rows: 1
    :widths: 50 50
 
@@ -629,4 +634,31 @@ It is still about 40% below the plan, so the planned size is corrected to the sy
 - 14 SRAMs.
 
 The design is not padded and no function is cut.
-The outline follows from this netlist (see `Sizes`_) and is fixed at RTL freeze.
+The outline follows from this netlist (see `Sizes`_) and is fixed at RTL freeze (see `RTL freeze`_).
+
+RTL freeze
+----------
+
+The RTL is frozen at commit caa0772, "Decode the readback source when the command is copied".
+That was the last change that the layout runs called for: global routing had left the command readback select 55.6 ps short at SS, and the copy of a command now also registers a one-hot source, so the select is an AND-OR from flops.
+No RTL file has changed since.
+From the freeze on, an RTL change needs a reason from a report, a review or a failing test, and its commit names that reason.
+
+At the freeze, the bench passes all nine runs, coverage over all runs is 100% of lines (262 of 262) and branches (104 of 104) against the 90% bar, and 30 of 30 mutants and 20 of 20 control mutants are caught (signoff run --only lock,design,bench,coverage,mutants at commit 71fd7ab, the same RTL; make test runs it in CI).
+
+The outline follows from the frozen netlist by flow/scripts/outline.tcl, at 53% starting utilization and a die aspect of 1.4 to 1:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - item
+     - value
+   * - die
+     - 343.17 x 245.16 um, 84,131 um2, aspect 1.40 to 1
+   * - core
+     - 341.01 x 243.00 um, 1.08 um inside each die edge
+   * - starting utilization
+     - 53.4%, standard cells after the scan swap and SRAMs together
+   * - origin
+     - (0, 0), on a VDD bump of the 50 um lattice (see *ACL slice integration notes*)

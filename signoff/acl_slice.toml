@@ -43,10 +43,14 @@ output_ns = [0.0, 5.0]
 name = "fakeram7_256x256"
 
 # POWER
+# The virus run's window, from the first result of the virus keys to the last
+# key, gives the power; before it the bench loads the rules over the ring.
 # The specification counts each SRAM at 6 mW when it is read every cycle. The
 # kit's Liberty gives 2.82 mW for that (2.69 mW on the clock pin, 0.13 mW
 # leakage), so the rest is added here. This is an estimate.
 [power]
+from_ns = "virus_start_ns"
+to_ns = "virus_end_ns"
 macro_mw.fakeram7_256x256 = 3.18
 
 # CROSSINGS
