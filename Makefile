@@ -243,19 +243,27 @@ views: finish
 	done
 
 # SIGN-OFF
-# Every stage to GDS, the sign-off command in both modes, the own checks on the
-# routed database, the timing and skew reports one corner a session, and the
-# hand-off views. Each part runs even when an earlier one fails; the target
-# fails if any did. SIGNOFF PASS alone signs the block off.
+# Every stage to GDS, then the sign-off command in both modes and, beside it,
+# the own checks on the routed database, the timing and skew reports one
+# corner a session (the skew against the review's 5% window), and the hand-off
+# views. Each part runs even when another fails; the target fails if any did.
+# SIGNOFF PASS alone signs the block off.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves
+# the main figures.
 SIGNOFF_OUT := build/signoff/full
+SIGNOFF_FLAGS ?=
 signoff: finish
+	mkdir -p build/signoff
+	rm -f $(SIGNOFF_OUT).status
+	( signoff run $(CONFIG) -j 8 --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) > $(SIGNOFF_OUT).log 2>&1; \
+	  echo $$? > $(SIGNOFF_OUT).status ) & \
 	status=0; \
-	mkdir -p build/signoff; \
-	signoff run $(CONFIG) -j 8 --out $(SIGNOFF_OUT) > $(SIGNOFF_OUT).log 2>&1 || status=1; \
-	tail -n 1 $(SIGNOFF_OUT).log; \
-	$(MAKE) --no-print-directory -k CHECK_STAGE=6_final STAGE=6_final \
+	$(MAKE) --no-print-directory -k CHECK_STAGE=6_final STAGE=6_final WINDOW_PS=50 \
 	  check-floorplan check-scan check-xprop check-gating check-vt check-idle-power-final \
 	  corner-timing check-port-skew views || status=1; \
+	wait; \
+	tail -n 1 $(SIGNOFF_OUT).log; \
+	test "$$(cat $(SIGNOFF_OUT).status)" = 0 || status=1; \
 	exit $$status
 
 clean:

@@ -427,3 +427,100 @@ The first pass of detailed routing on the fifth run's database took 34.5 minutes
 We stopped it after that pass.
 Most markers are end-of-line and short violations on M2 and M3, in the densest part of the central channel, where the density map shows 80% to 100% of the bins filled around the key stage and the merge.
 The next run is to be judged at global route with lower local density there (cell padding or a lower placement density in the central channel) before another detailed route.
+
+Sixth run: lower placement density
+----------------------------------
+
+The cells fill only about 13% of the area outside the SRAMs (the placer's minimum feasible density is 0.13), but at the platform's density of 0.60 the placer packed them into the middle of the central channel.
+flow/scripts/density_report.tcl measures the cell area in 5 um bins over each bin's free area (SRAMs and halos left out) on a stage's database (make density-report STAGE=...).
+On the fifth run the placement was moderate, and the tree and hold repair then filled the middle:
+
+.. list-table:: 5 um bins of the fifth run
+   :header-rows: 1
+
+   * - stage
+     - cells
+     - bins over 60%
+     - bins over 70%
+     - densest bin
+   * - placement
+     - 32,061
+     - 87
+     - 3
+     - 71.5%
+   * - tree and repair
+     - 39,457
+     - 169
+     - 77
+     - 94.7% at (123.6, 113.6) um
+
+Two placements at lower densities started from the same floorplan, each on 7 threads, and went through the tree and global routing with the repair after global routing switched on again:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - density 0.40
+     - density 0.30
+   * - placed setup at SS (ideal clocks)
+     - +178.8 ps
+     - +127.9 ps
+   * - densest bin, placement
+     - 52.4%
+     - 46.5%
+   * - hold buffers after the tree
+     - 5,894
+     - 6,588
+   * - bins over 60% / 70% after the tree
+     - 5 / 2
+     - 0 / 0
+   * - densest bin after the tree
+     - 74.6%
+     - 57.8%
+   * - global route
+     - no overflow (usage 17.3%); the repair added 275 hold buffers
+     - stopped: three buffers that repair_design put on long nets could not be legalized (DPL-0036)
+
+The run at 0.30 stopped where the second run had: the buffers that repair_design adds along a long net can land over an SRAM, 42 um from the nearest row, beyond the legalizer's reach of 100 rows.
+The run at 0.40 passed that step, and is the sixth run.
+flow/config.mk now places at 0.40.
+Global placement gave the same database on 7 and on 8 threads (the same checksum of 3_3_place_gp.odb), so the committed 8 threads repeat it.
+
+.. list-table:: Sixth run, global route, one corner a session
+   :header-rows: 1
+
+   * - figure
+     - SS
+     - FF
+   * - setup WNS / TNS
+     - +146.2 ps / 0
+     - +365.7 ps / 0
+   * - hold WNS / TNS
+     - +22.5 ps / 0
+     - +15.0 ps / 0
+   * - core_clk port registers from the mean
+     - -40.0 to +35.4 ps, 35 outside 30 ps, all within 50 ps
+     - -15.7 to +23.2 ps
+   * - ring_clk port registers from the mean
+     - -12.5 to +18.7 ps
+     - -8.2 to +17.2 ps
+   * - SRAM clock against its read-data registers
+     - -19.2 to +39.6 ps
+     - -4.1 to +26.3 ps
+
+The placement also passes the floorplan and scan rules, the scan shift simulation, the gated share (96.65%), the SLVT share (7.38%) and the early sign-off run.
+The spread placement costs port-register skew at SS: the window of 5% of the period (50 ps) holds, our own aim of 30 ps does not.
+
+A trial with less global-routing capacity on the lower layers (reserve 0.60 on M2, 0.45 on M3, 0.30 on M4), meant to leave M2 and M3 to pin access, overflowed by one track in 31 gcells after five extra iterations and was stopped.
+The overflow sat at the read-data pins of engine 3's SRAMs, where the rd_out pins stand every 0.144 um on M4 and every wire leaves horizontally.
+
+Detailed routing of the sixth run took 2 h 18 min on 8 threads (32.1 GB at its peak) and ended clean::
+
+    iteration        0       1      2     3    4    5    6 (stubborn tiles)
+    violations   17,852   3,367  2,090   83    4    4    0
+
+The first pass still left 17,852 markers, mostly end-of-line and shorts on M2 and M3, so the lower density eased routing without removing the cause of the first pass's markers; the later passes cleared them.
+The four markers of the fifth iteration were three M3 spacings to the supply (the via stacks of the M2 rails to the M5 straps) and one M2 short.
+Fill, the final stage and the GDS followed, and the first full sign-off run was made on that database (signoff_engines7.rst).
+
+The router's memory comes largely from the supply grid: the region query held 4.2 million V1 shapes (the M1 and M2 rails joined along their length), 1.3 million V8 cuts and 0.4 million V7 cuts of the M7 to M9 mesh.

@@ -107,3 +107,43 @@ Slacks are setup at SS in ps (ideal clocks before the tree), hold is the worst o
      - 22,836 after the first detailed pass
      - 55%
      - layout_engines7.rst
+   * - placements at densities 0.30 and 0.40, tree and global route
+     - 71fd7ab (0.40); 0.30 from the working tree before it
+     - global route (0.30 stopped in the repair after it, DPL-0036)
+     - +146.2 (0.40)
+     - 0
+     - +15.0 at FF (0.40)
+     - 0
+     -
+     - 55%
+     - layout_engines7.rst
+   * - sixth run, detailed route to GDS
+     - 71fd7ab
+     - GDS
+     - +131.4 (sign-off)
+     - 0
+     - -2.7 at FF (sign-off)
+     - 0
+     - 0 router violations
+     - 54.9%
+     - layout_engines7.rst, signoff_engines7.rst
+   * - first full sign-off run
+     - 71fd7ab
+     - sign-off, both modes: FAIL (24 passed; electrical, clocks, slack and a stale pending row)
+     - +131.4
+     - 0
+     - -2.7 at FF
+     -
+     - 0 (flow deck, 175 windows)
+     - 54.9%
+     - signoff_engines7.rst
+   * - power and IR over the virus window
+     - f16ed7e
+     - sign-off power and ir: pass, 139.5 mW, 1.37% VDD, 1.32% VSS
+     -
+     -
+     -
+     -
+     -
+     -
+     - signoff_engines7.rst

@@ -96,18 +96,26 @@ def cell_models(folder, libraries):
         handle.write(f"write_verilog -noattr {folder}/cells.v\n")
     run(["yosys", "-q", "-s", script], os.path.join(folder, "cells.log"), 600)
 
-    # The netlist uses the LVT gate and the kit ships only RVT models, so the
-    # RVT model is copied under the LVT name.
+    # The kit ships clock-gate models for RVT only, and the flow sizes gates up
+    # (the SRAM gates are ICGx4), so each RVT gate model is also copied under
+    # the LVT and SLVT names.
     sequential = require_file(f"{PLATFORM}/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v")
     with open(sequential) as handle:
         text = handle.read()
     primitive = re.search(r"^primitive altos_latch \(.*?^endprimitive", text, re.M | re.S)
-    gate = re.search(r"^module ICGx1_ASAP7_75t_R .*?^endmodule", text, re.M | re.S)
-    if primitive is None or gate is None:
-        fail(f"no ICGx1 model in {sequential}")
+    gates = re.findall(r"^module (ICG\w+)_ASAP7_75t_R .*?^endmodule", text, re.M | re.S)
+    bodies = [m.group(0) for m in re.finditer(r"^module ICG\w+_ASAP7_75t_R .*?^endmodule", text, re.M | re.S)]
+    if primitive is None or "ICGx1" not in gates or "ICGx4" not in gates:
+        fail(f"no ICGx1 or ICGx4 model in {sequential}")
+    with open(os.path.join(folder, "cells.v")) as handle:
+        known = set(re.findall(r"^module (\S+)", handle.read(), re.M))
     with open(os.path.join(folder, "icg.v"), "w") as handle:
         handle.write(primitive.group(0) + "\n")
-        handle.write(re.sub(r"\bICGx1_ASAP7_75t_R\b", "ICGx1_ASAP7_75t_L", gate.group(0)) + "\n")
+        for name, body in zip(gates, bodies):
+            for flavour in ("R", "L", "SL"):
+                cell = f"{name}_ASAP7_75t_{flavour}"
+                if cell not in known:
+                    handle.write(re.sub(rf"\b{name}_ASAP7_75t_R\b", cell, body) + "\n")
 
     # The kit's SRAM model ORs a write into the old row. The copy writes the
     # row, as the macro does.

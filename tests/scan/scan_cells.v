@@ -40,12 +40,24 @@ module DFFASRHQNx1_ASAP7_75t_R (QN, D, RESETN, SETN, CLK);
   end
 endmodule
 
-// The enable latch is open while CLK is low, so GCLK never glitches.
-module ICGx1_ASAP7_75t_R (GCLK, ENA, SE, CLK);
-  output GCLK;
-  input ENA, SE, CLK;
-  reg enable;
-
-  always @(CLK or ENA or SE) if (!CLK) enable = ENA | SE;
-  assign GCLK = CLK & enable;
+// The enable latch is open while CLK is low, so GCLK never glitches. The
+// flow sizes gates up after synthesis, and every size has the same function.
+`define ACL_SCAN_ICG(NAME) \
+module NAME (GCLK, ENA, SE, CLK); \
+  output GCLK; \
+  input ENA, SE, CLK; \
+  reg enable; \
+  always @(CLK or ENA or SE) if (!CLK) enable = ENA | SE; \
+  assign GCLK = CLK & enable; \
 endmodule
+
+`ACL_SCAN_ICG(ICGx1_ASAP7_75t_R)
+`ACL_SCAN_ICG(ICGx2_ASAP7_75t_R)
+`ACL_SCAN_ICG(ICGx2p67DC_ASAP7_75t_R)
+`ACL_SCAN_ICG(ICGx3_ASAP7_75t_R)
+`ACL_SCAN_ICG(ICGx4DC_ASAP7_75t_R)
+`ACL_SCAN_ICG(ICGx4_ASAP7_75t_R)
+`ACL_SCAN_ICG(ICGx5_ASAP7_75t_R)
+`ACL_SCAN_ICG(ICGx5p33DC_ASAP7_75t_R)
+`ACL_SCAN_ICG(ICGx6p67DC_ASAP7_75t_R)
+`ACL_SCAN_ICG(ICGx8DC_ASAP7_75t_R)

@@ -1,0 +1,138 @@
+Sign-off runs, ENGINES = 7
+==========================
+
+First full run
+--------------
+
+``signoff run signoff/acl_slice.toml -j 8 --record`` on the routed database of the sixth run (runs/layout_engines7.rst), built with the flow settings of commit 71fd7ab, and with that commit's sign-off configuration and pending list, before the ECO stage existed.
+The database went from global routing through detailed routing (0 violations after the sixth stubborn-tile iteration, 2 h 18 min on 8 threads, 32.1 GB at its peak), filler cells, the final stage and the GDS.
+Both modes (func, shift) were timed at SS, TT and FF.
+The run took 31 minutes.
+
+Verdict::
+
+    SIGNOFF FAIL acl_slice (not signed off): 24 passed; failed: routing, clocks, electrical; open: slack;
+    not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table:: Checks that did not pass
+   :header-rows: 1
+
+   * - check
+     - figure
+     - cause
+   * - routing
+     - 0 router violations, no open, no short; failed only because signoff/pending still listed acl_slice:routing
+     - the row is removed
+   * - electrical
+     - 40 pins over the 0.32 ns slew limit at SS in both modes, worst 0.394 ns at place17826/A
+     - the S2 key fanout of engine 0 (SDFHx1 QN outputs and their placement buffers) carries more wire in extraction than in the flow's global-route estimate
+   * - clocks
+     - 19 of 7,307 clock pins over 60 ps at TT, worst 104.2 ps at u_ring_reset.sync_q[1]
+     - two ring_clk leaf nets (one behind a max-length buffer of the tree) each reach 8 to 11 registers spread over some tens of um from one driver
+   * - slack
+     - hold at FF -2.7 ps on 8 endpoints (TNS -15.2 ps), worst g_engine[6].u_engine.read_data_a[127] to rank_0[7]
+     - the flow repaired hold with a 15 ps margin on global-route parasitics; extraction took more than that margin on these paths
+
+.. list-table:: Figures of the first full run
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup WNS, func, SS / TT / FF
+     - +131.4 / +331.4 / +385.8 ps
+   * - hold WNS, func, SS / TT / FF
+     - +22.8 / +9.2 / -2.7 ps
+   * - setup WNS, shift, SS
+     - +674.5 ps
+   * - core_clk port registers from the mean, func
+     - 39.2 ps at SS, 29.9 ps at TT, 24.4 ps at FF (at most 50 ps)
+   * - ring_clk port registers from the mean, func
+     - 16.8 ps at SS (at most 500 ps)
+   * - router violations, wire, vias
+     - 0, 911,275 um, 518,158
+   * - DRC (flow's deck, 175 of 875 windows)
+     - 0 judged markers; 135,776 markers in 15 rules that stock blocks break too
+   * - LVS (metal and vias traced to every pin)
+     - pass
+   * - die, core
+     - 343.17 x 245.16 um (84,132 um2), 341.01 x 243.00 um
+   * - cell area
+     - 6,140 um2
+   * - mutants
+     - 29 of 30 (one survivor, listed in tb/pending), 20 of 20 in control
+   * - coverage
+     - 100% of lines and branches
+   * - gate simulation, synthesized and final netlists
+     - pass, 18 of 18
+
+Power and IR drop
+-----------------
+
+The first full run took the power over the whole virus run, 17,441 ns, of which only the last 4,087 ns are the virus; before it, the bench loads the rules over the ring.
+That gave 69.7 mW and a drop of 0.73%, both too low.
+signoff/acl_slice.toml now takes the power over the virus window only (from the run's FIGURE virus_start_ns to virus_end_ns), in which each SRAM draws 2.69 mW on its clock pin and 0.13 mW of leakage by Liberty, plus the 3.18 mW of [power] macro_mw: 6.0 mW, as the specification counts it (doc/plan.rst, Power grid and IR drop).
+
+``signoff run ... --only power,ir`` on the same database, with the window:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - power at the virus load (TT)
+     - 139.5 mW: SRAMs 89.8 mW, internal 60.1 mW, switching 33.0 mW, leakage 1.9 mW, clock tree 7.3 mW
+   * - activity
+     - 100% of 140,923 pins annotated, from 13,271.5 to 17,358.5 ns
+   * - static drop, VDD
+     - 9.59 mV, 1.37% (at most 2.4%), at clkload350 (219.9, 176.3) um
+   * - static drop, VSS
+     - 9.26 mV, 1.32%, at g_engine[4].u_engine.read_data_b[187] (220.2, 58.9) um
+   * - drop at 1.25 times the virus load (linear)
+     - 12.0 mV, 1.71% VDD; 11.6 mV, 1.65% VSS (at most 3%)
+
+The plan counted 134 mW (estimate); the drop is above the early estimate on the placed grid (0.94%), which spread an even current over the cells.
+The maps show the largest drop of the M1 rail nodes in each pixel, blue at no drop and red at the largest drop of the map (9.59 mV for VDD, 9.26 mV for VSS); SRAM bodies and empty channels are black.
+The hot spots are where the pair channels meet the central channel, beside the rd_out pins of the SRAMs of engines 2 to 5, as the plan expected.
+Drawn by scripts/ir_map.py from sign-off's ir/VDD.voltage.csv and ir/VSS.voltage.csv.
+
+.. image:: ir_virus_vdd_engines7.png
+
+.. image:: ir_virus_vss_engines7.png
+
+Routed layout
+-------------
+
+.. image:: routed_engines7.png
+
+The SRAM columns (light green) with the M5 to M7 routing over the channels; M8 and M9 and the supply nets are hidden (flow/scripts/save_image.tcl on 6_final.odb).
+
+Own checks on the routed database
+---------------------------------
+
+The project's own checks on the same routed database (make ... CHECK_STAGE=6_final, and the scripts directly where make would have started the ECO stage):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - floorplan and scan rules (scripts/check_floorplan.tcl)
+     - FLOORPLAN CHECK PASS; utilization 54.9%
+   * - scan shift, eight chains (scripts/scan_shift_sim.sh)
+     - SCAN SHIFT PASS; 7,988 SRAM enable checks, no SRAM enabled during shift
+   * - four-state X check after reset (scripts/check_xprop.sh)
+     - X CHECK PASS
+   * - flops behind clock gates (scripts/check_gating.py)
+     - 96.65% (at least 95%)
+   * - SLVT share (scripts/check_vt_share.py)
+     - 6.31% (at most 35%)
+   * - idle standard-cell power (scripts/check_idle_power.py, routed netlist with the flow's SPEF)
+     - 7.85%: 1.449 mW idle against 18.450 mW on the sustained workload (at most 15%); no SRAM clock or ce_in transition while idle
+   * - setup and hold, one corner a session (flow/scripts/corner_timing.tcl)
+     - SS: setup +131.4 ps, hold +7.9 ps; FF: setup +381.5 ps, hold -2.7 ps (TNS -15.1 ps), the same endpoints as sign-off's
+   * - port-register skew, one corner a session (scripts/check_port_skew.tcl)
+     - core_clk at SS -25.9 to +39.2 ps from the mean: within the review's 5% window (50 ps), 22 registers outside our own aim of 30 ps; ring_clk within 17 ps
+
+Idle power rose from 4.18% on the synthesized netlist to 7.85% with the clock tree, the hold buffers and the wires.
+The scan and idle-power scripts first stopped on the routed netlist, because their clock-gate models covered only ICGx1 and the flow had sized the SRAM gates to ICGx4; both now model every size.
+The scan script still fails on its two bad inputs and the idle-power script on its two, on the placed and the synthesized netlists (make check-scan-fault, check-idle-power-fault, check-idle-sram-fault).

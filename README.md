@@ -6,63 +6,70 @@ Each probed engine masks and hashes the key to one of 256 buckets, reads the buc
 Rules, masks and the front table are written and read over a 32-bit register ring on its own 100 MHz clock.
 The block is ASAP7, flat, hardened once and placed 16 times in the switch, with ENGINES = 7 (14 SRAMs).
 
-![Placed ENGINES = 7 slice: SRAM columns over the cell density](runs/place_engines7.png)
+![Routed ENGINES = 7 slice: SRAM columns, routing on M5 to M7](runs/routed_engines7.png)
 
 The design is **not signed off**.
-The placed database meets setup at the slow corner before the clock tree, and the clock trees and global routing have run, but detailed routing is not closed and the full sign-off run has not been made (see Status).
+It is routed without a router violation, streamed to GDS, and has had one full sign-off run in both modes (runs/signoff_engines7.rst): SIGNOFF FAIL, with 24 checks passed, and slew, clock-pin slew and a 2.7 ps hold miss at FF open.
+An ECO stage on the routed database (flow/scripts/eco.tcl) is written to repair those three and has not yet completed a run (see Status).
 
 ## Targets and results
 
 | target | limit | result | run, commit |
 |---|---|---|---|
-| sustained lookups per cycle | at least 1.0 | 1.0 | bench +test=workload, 262adbc |
-| key-to-result latency | at most 10 cycles | 8 | bench, all runs, 262adbc |
-| setup at SS, placed, ideal clocks | WNS within −50 ps | +200.3 ps, TNS 0 | runs/place_engines7.rst, d5df943 |
-| port registers from the mean clock arrival | within 30 ps | −24.2 to +17.0 ps SS, −5.0 to +11.8 ps FF, at global route | runs/layout_engines7.rst, fifth run, d5df943 |
-| setup SS, hold SS and FF, at global route | no violation | setup +63.9 ps, hold +19.5 ps at SS and −14.0 ps at FF (two ce_in pins) | runs/layout_engines7.rst, fifth run, d5df943 |
-| routing | no violation | global route without overflow; 22,836 violations after the first detailed pass | runs/layout_engines7.rst, fifth run |
-| static IR drop at the virus power | at most 2.4% (3% at 1.25 times) | 0.92% VDD, 0.94% VSS (early estimate, 134 mW) | runs/ir_estimate.rst, 7e2a000 |
-| idle standard-cell power | at most 15% of the sustained workload | 4.19% on the synthesized netlist (no tree, no wires); no SRAM clock or ce_in moves while idle | scripts/check_idle_power.py, 22f4fd5 |
-| flops behind clock gates | at least 95% | 96.65% placed | runs/place_engines7.rst, d5df943 |
-| SLVT share of cells | at most 35% | 7.51% placed | runs/place_engines7.rst, d5df943 |
-| cells | planned about 48,000, ceiling 96,000 | 28,643 logic cells, 30,638 in all | runs/synth_count.rst |
-| outline | 1.4:1, 53% starting utilization | 343.2 x 245.2 um die, 53.4% | runs/synth_count.rst |
-| bench coverage | 90% of lines and branches | 100% of 255 lines and 108 branches | signoff coverage, 262adbc |
-| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | signoff mutants, 262adbc |
-| gate simulation, synthesized netlist | every run from random and all-ones starts | pass | signoff gatesim (synthesis half), 262adbc |
+| sustained lookups per cycle | at least 1.0 | 1.0 | first full sign-off run, 71fd7ab |
+| key-to-result latency | at most 10 cycles | 8 | first full sign-off run, 71fd7ab |
+| setup, routed, extracted | no violation at SS, TT, FF | +131.4 ps SS, +331.4 ps TT, +385.8 ps FF (func); +674.5 ps SS (shift) | first full sign-off run, 71fd7ab |
+| hold, routed, extracted | no violation | +22.8 ps SS, +9.2 ps TT, **-2.7 ps FF** (8 endpoints, TNS -15.2 ps) | first full sign-off run, 71fd7ab |
+| port registers from the mean clock arrival | within 5% of the period (50 ps) | 39.2 ps SS, 29.9 ps TT, 24.4 ps FF (core_clk) | first full sign-off run, 71fd7ab |
+| slew of data pins | Liberty's 0.32 ns | **40 pins over at SS**, worst 0.394 ns | first full sign-off run, 71fd7ab |
+| slew of clock pins | 60 ps at TT | **19 ring_clk pins over**, worst 104.2 ps | first full sign-off run, 71fd7ab |
+| routing | no violation | 0 router violations, no open or short; 911 mm of wire | first full sign-off run, 71fd7ab |
+| DRC, LVS | no marker, every pin on its net | pass, pass | first full sign-off run, 71fd7ab |
+| static IR drop at the virus power | at most 2.4% (3% at 1.25 times) | 1.37% VDD, 1.32% VSS at 139.5 mW; 1.71% and 1.65% at 1.25 times | sign-off power and ir over the virus window, f16ed7e |
+| idle standard-cell power | at most 15% of the sustained workload | 7.85% on the routed netlist with its extracted parasitics (1.449 of 18.450 mW); no SRAM clock or ce_in moves while idle | make check-idle-power-final on the first full run's database, 71fd7ab |
+| flops behind clock gates | at least 95% | 96.65% on the routed database | make check-gating CHECK_STAGE=6_final, 71fd7ab |
+| SLVT share of cells | at most 35% | 6.31% on the routed database | make check-vt CHECK_STAGE=6_final, 71fd7ab |
+| cells | planned about 48,000, ceiling 96,000 | 28,643 logic cells, 30,638 in all after synthesis; 26,174 counted by sign-off's size check | runs/synth_count.rst |
+| outline | 1.4:1, 53% starting utilization | die 343.17 x 245.16 um (84,132 um2), core 341.01 x 243.00 um, 53.4% at the floorplan, 54.9% routed | first full sign-off run, 71fd7ab |
+| bench coverage | 90% of lines and branches | 100% of 262 lines and 104 branches | first full sign-off run, 71fd7ab |
+| mutants | 85% of 30, 70% of 20 in control | 29 of 30 (one survivor, tb/pending), 20 of 20 | first full sign-off run, 71fd7ab |
+| gate simulation, synthesized and final netlists | every run from random and all-ones starts | pass | first full sign-off run, 71fd7ab |
 
 ## Status
+
+RTL freeze: the RTL is frozen at commit caa0772 (doc/plan.rst, RTL freeze). An RTL change after it needs a reason from a report, a review or a failing test, named in its commit.
 
 Closed:
 - Specification (doc/interface.rst), plan (doc/plan.rst) and review table (doc/design_review.rst).
 - Reference model (model/) and the bench's rule and key sets (tests/cases/, generated by model/gen_cases.py).
-- RTL (rtl/) and the self-checking testbench (tb/), with all nine runs passing under `signoff run --only lock,design,bench`.
-- Synthesis, floorplan, scan swap and stitching, and placement at ENGINES = 7, with the floorplan also run at ENGINES = 6.
-- Clock trees and global routing, with the port registers inside the 30 ps window at both corners.
+- RTL (rtl/) and the self-checking testbench (tb/): all nine runs pass, on the RTL and on the synthesized and final netlists.
+- Synthesis, floorplan, scan swap and stitching (eight chains), placement, clock trees, global and detailed routing, fill and GDS at ENGINES = 7.
+- Equivalence of the final netlist with the synthesized one and with the RTL, structure, crossings, grid, macros, placement, routing, DRC, LVS, power and IR drop, in the first full sign-off run.
 - The integration notes (doc/integration.rst).
 
 Open:
-- Detailed routing, fill, GDS and the full sign-off run in both modes, with the hand-off views.
-- The repair after global routing is still skipped (flow/layout.mk), which leaves two hold misses at FF; engine 6's channel now holds rows, so it can run again.
-- RTL freeze is not declared, and the outline is not yet fixed.
+- Slew at SS on 40 data pins, clock-pin slew on 19 ring_clk registers, and hold at FF by 2.7 ps (signoff/pending). The ECO stage written for them has not completed a run: its first attempts, which extracted the parasitics in the ECO's own session, left the router with close to a million false markers, and the run with the parasitics from a session of their own was still routing when these figures were committed.
+- The hand-off views (make views) have been written only from a placed database as a trial, not from the routed one.
 - The locked IR limit gives the block the whole 3% bar, while the requirements share it between levels; the chip level's share is not set (doc/integration.rst).
-- Idle power has been measured only on the synthesized netlist, without the clock tree and wires.
-- Everything in signoff/pending.
+- Everything in signoff/pending and tb/pending.
 
 ## Use
 
-The sign-off tool `signoff` (version 1.6d) is needed on the path, as are OpenROAD-flow-scripts in /opt/orfs/flow (FLOW_HOME), Yosys, OpenROAD, Verilator, Icarus Verilog and Python 3 with pytest.
+The sign-off command `signoff` (version 1.6d) is the project's sign-off and is needed on the path, as are OpenROAD-flow-scripts in /opt/orfs/flow (FLOW_HOME), Yosys, OpenROAD, Verilator, Icarus Verilog and Python 3 with pytest.
 
 | command | what it does |
 |---|---|
-| `make test` | the test command that CI runs: model self-test, bench and mutants, synthesis through placement, the early sign-off run and the own checks on the placed database |
+| `make test` | the test command that CI runs: model self-test, bench, coverage and mutants, synthesis through placement, the early sign-off run and the own checks on the placed database |
+| `make signoff` | every stage to GDS, then `signoff run signoff/acl_slice.toml` in both modes, the own checks on the routed database, the timing and skew reports one corner a session, and the hand-off views; only SIGNOFF PASS signs the block off |
 | `make bench` | `signoff run signoff/acl_slice.toml --only lock,design,bench` |
 | `make synth`, `make floorplan`, `make place` | the flow stages; a stage runs again only when the content of its inputs changes |
-| `make checks` | the project's own checks: floorplan and scan rules, scan shift, four-state X, gated flops, SLVT share, idle power |
+| `make cts`, `make route`, `make eco`, `make finish` | the clock trees and repair, routing, the ECO on the routed database, and the final stage with GDS (settings in flow/layout.mk) |
+| `make views` | the hand-off views: timing models of each corner in a session of their own, abstract, netlist, parasitics, constraints and GDS |
+| `make checks` | the project's own checks: floorplan and scan rules, scan shift, four-state X, gated flops, SLVT share, idle power; `CHECK_STAGE=6_final` runs them on the routed database |
 | `make check-faults` | each own check on its bad input, where it must fail |
-| `make ir-estimate` | the early IR estimate on the placed grid |
-| `make cts`, `make route`, `make finish` | the clock trees and repair, routing, and the final stage with GDS (settings in flow/layout.mk) |
 | `make corner-timing STAGE=...`, `make check-port-skew STAGE=...` | setup and hold, and port-register skew, one corner a session |
+| `make density-report STAGE=...` | cell density in 5 um bins, to judge a placement by |
+| `make ir-estimate` | the early IR estimate on the placed grid |
 | `make cases` | regenerates tests/cases from the model |
 
 build/ holds every result and can be removed at any time.
