@@ -469,8 +469,8 @@ Two placements at lower densities started from the same floorplan, each on 7 thr
      - 52.4%
      - 46.5%
    * - hold buffers after the tree
-     - 5,894
-     - 6,588
+     - 5,894 (20 at wd_in, 0 at ce_in)
+     - 6,588 (27 at wd_in, 0 at ce_in)
    * - bins over 60% / 70% after the tree
      - 5 / 2
      - 0 / 0
@@ -478,7 +478,7 @@ Two placements at lower densities started from the same floorplan, each on 7 thr
      - 74.6%
      - 57.8%
    * - global route
-     - no overflow (usage 17.3%); the repair added 275 hold buffers
+     - no overflow (usage 17.3%); the repair added 275 hold buffers, 6,169 in all (33 at wd_in, at most one a pin; 2 at ce_in)
      - stopped: three buffers that repair_design put on long nets could not be legalized (DPL-0036)
 
 The run at 0.30 stopped where the second run had: the buffers that repair_design adds along a long net can land over an SRAM, 42 um from the nearest row, beyond the legalizer's reach of 100 rows.

@@ -147,3 +147,13 @@ Slacks are setup at SS in ps (ideal clocks before the tree), hold is the worst o
      -
      -
      - signoff_engines7.rst
+   * - ECO on the routed database, final stage, timing checks
+     - 63cb049 (ECO scripts)
+     - GDS; sign-off routing, slack, clocks, electrical, parasitics and corners
+     - +68.4
+     - 0
+     - +8.0 at FF
+     -
+     - 0 after the ECO's routing
+     - 55%
+     - signoff_engines7.rst

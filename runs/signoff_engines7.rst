@@ -59,7 +59,7 @@ Verdict::
    * - cell area
      - 6,140 um2
    * - mutants
-     - 29 of 30 (one survivor, listed in tb/pending), 20 of 20 in control
+     - 29 of 30 (one survivor, listed in signoff/pending), 20 of 20 in control
    * - coverage
      - 100% of lines and branches
    * - gate simulation, synthesized and final netlists
@@ -136,3 +136,44 @@ The project's own checks on the same routed database (make ... CHECK_STAGE=6_fin
 Idle power rose from 4.18% on the synthesized netlist to 7.85% with the clock tree, the hold buffers and the wires.
 The scan and idle-power scripts first stopped on the routed netlist, because their clock-gate models covered only ICGx1 and the flow had sized the SRAM gates to ICGx4; both now model every size.
 The scan script still fails on its two bad inputs and the idle-power script on its two, on the placed and the synthesized netlists (make check-scan-fault, check-idle-power-fault, check-idle-sram-fault).
+
+ECO and the timing checks again
+-------------------------------
+
+The ECO stage (make eco: flow/scripts/eco_extract.tcl, then flow/scripts/eco.tcl, as committed in 63cb049) ran on the routed database of the first full run, followed by make finish:
+
+- the two ring_clk leaf nets and one reset-synchronizer clock net got a BUFx8 beside each group of their sinks (7 buffers);
+- repair_design (10% slew and capacitance margin) resized 6 cells and added 25 buffers on 21 nets;
+- hold repair (15 ps margin, both corners) added 551 buffers on 589 endpoints;
+- 589 cells were new or resized, and 1,174 nets lost their wires and were routed again.
+
+The routing of those nets took 1 h 45 min on 8 threads (31 GB at its peak, most of it the unchanged design) and ended clean::
+
+    iteration       0     1     2    3    4    5
+    violations  2,527   593   582   18    2    0
+
+Two earlier attempts extracted the parasitics in the ECO's own session and then found close to a million markers in the router's first pass; they were stopped. Extraction now runs in a session of its own.
+
+``signoff run ... --only routing,slack,clocks,electrical,parasitics,corners`` on the ECO's final database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - electrical
+     - every slew and capacitance item passes; fails only on its now stale pending row, which is removed
+   * - slack, func (setup / hold)
+     - SS +68.4 / +28.9 ps, TT +221.7 / +20.9 ps, FF +300.0 / +8.0 ps
+   * - slack, shift (setup / hold)
+     - SS +673.9 / +28.9 ps, TT +780.9 / +20.9 ps, FF +840.6 / +8.0 ps
+   * - parasitics, corners
+     - pass
+   * - clocks
+     - every item passes, no clock pin over 60 ps at TT; fails only on its now stale pending row, which is removed
+   * - routing
+     - sign-off's own router check had not ended when this record was committed; the ECO's router reported 0 violations
+
+Setup at SS fell from +131.4 to +68.4 ps with the ECO's buffers; it stays met.
+The one-corner sessions of flow/scripts/corner_timing.tcl agree: SS setup +60.5 ps, hold +28.9 ps; FF setup +295.9 ps, hold +8.0 ps.
+A full sign-off run on the ECO's database, and the own checks on it, have not been made yet.

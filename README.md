@@ -10,7 +10,7 @@ The block is ASAP7, flat, hardened once and placed 16 times in the switch, with 
 
 The design is **not signed off**.
 It is routed without a router violation, streamed to GDS, and has had one full sign-off run in both modes (runs/signoff_engines7.rst): SIGNOFF FAIL, with 24 checks passed, and slew, clock-pin slew and a 2.7 ps hold miss at FF open.
-An ECO stage on the routed database (flow/scripts/eco.tcl) is written to repair those three and has not yet completed a run (see Status).
+The ECO stage on the routed database (flow/scripts/eco.tcl) has since closed slew, clock-pin slew and hold: on its database sign-off's slack, clocks and electrical checks pass at SS, TT and FF in both modes (hold +8.0 ps at FF). A full sign-off run on that database has not been made yet (see Status).
 
 ## Targets and results
 
@@ -18,11 +18,11 @@ An ECO stage on the routed database (flow/scripts/eco.tcl) is written to repair 
 |---|---|---|---|
 | sustained lookups per cycle | at least 1.0 | 1.0 | first full sign-off run, 71fd7ab |
 | key-to-result latency | at most 10 cycles | 8 | first full sign-off run, 71fd7ab |
-| setup, routed, extracted | no violation at SS, TT, FF | +131.4 ps SS, +331.4 ps TT, +385.8 ps FF (func); +674.5 ps SS (shift) | first full sign-off run, 71fd7ab |
-| hold, routed, extracted | no violation | +22.8 ps SS, +9.2 ps TT, **-2.7 ps FF** (8 endpoints, TNS -15.2 ps) | first full sign-off run, 71fd7ab |
+| setup, routed, extracted | no violation at SS, TT, FF | +68.4 ps SS, +221.7 ps TT, +300.0 ps FF (func); +673.9 ps SS (shift) | sign-off timing checks after the ECO; +131.4 ps SS in the first full run, 71fd7ab |
+| hold, routed, extracted | no violation | +28.9 ps SS, +20.9 ps TT, +8.0 ps FF | sign-off timing checks after the ECO; -2.7 ps at FF in the first full run, 71fd7ab |
 | port registers from the mean clock arrival | within 5% of the period (50 ps) | 39.2 ps SS, 29.9 ps TT, 24.4 ps FF (core_clk) | first full sign-off run, 71fd7ab |
-| slew of data pins | Liberty's 0.32 ns | **40 pins over at SS**, worst 0.394 ns | first full sign-off run, 71fd7ab |
-| slew of clock pins | 60 ps at TT | **19 ring_clk pins over**, worst 104.2 ps | first full sign-off run, 71fd7ab |
+| slew of data pins | Liberty's 0.32 ns | none over | sign-off electrical after the ECO; 40 pins over at SS in the first full run |
+| slew of clock pins | 60 ps at TT | none over | sign-off clocks after the ECO; 19 ring_clk pins over (104.2 ps) in the first full run |
 | routing | no violation | 0 router violations, no open or short; 911 mm of wire | first full sign-off run, 71fd7ab |
 | DRC, LVS | no marker, every pin on its net | pass, pass | first full sign-off run, 71fd7ab |
 | static IR drop at the virus power | at most 2.4% (3% at 1.25 times) | 1.37% VDD, 1.32% VSS at 139.5 mW; 1.71% and 1.65% at 1.25 times | sign-off power and ir over the virus window, f16ed7e |
@@ -32,7 +32,7 @@ An ECO stage on the routed database (flow/scripts/eco.tcl) is written to repair 
 | cells | planned about 48,000, ceiling 96,000 | 28,643 logic cells, 30,638 in all after synthesis; 26,174 counted by sign-off's size check | runs/synth_count.rst |
 | outline | 1.4:1, 53% starting utilization | die 343.17 x 245.16 um (84,132 um2), core 341.01 x 243.00 um, 53.4% at the floorplan, 54.9% routed | first full sign-off run, 71fd7ab |
 | bench coverage | 90% of lines and branches | 100% of 262 lines and 104 branches | first full sign-off run, 71fd7ab |
-| mutants | 85% of 30, 70% of 20 in control | 29 of 30 (one survivor, tb/pending), 20 of 20 | first full sign-off run, 71fd7ab |
+| mutants | 85% of 30, 70% of 20 in control | 29 of 30 (one survivor, signoff/pending), 20 of 20 | first full sign-off run, 71fd7ab |
 | gate simulation, synthesized and final netlists | every run from random and all-ones starts | pass | first full sign-off run, 71fd7ab |
 
 ## Status
@@ -48,10 +48,11 @@ Closed:
 - The integration notes (doc/integration.rst).
 
 Open:
-- Slew at SS on 40 data pins, clock-pin slew on 19 ring_clk registers, and hold at FF by 2.7 ps (signoff/pending). The ECO stage written for them has not completed a run: its first attempts, which extracted the parasitics in the ECO's own session, left the router with close to a million false markers, and the run with the parasitics from a session of their own was still routing when these figures were committed.
-- The hand-off views (make views) have been written only from a placed database as a trial, not from the routed one.
+- The full sign-off run on the ECO's database, with the own checks and the hand-off views on it (make signoff). The ECO closed slew, clock-pin slew and hold in sign-off's timing checks; its other checks have run only on the database before the ECO.
+- make signoff has run piece by piece, not yet end to end from a clean checkout; the hand-off views have been written only from a placed database as a trial.
 - The locked IR limit gives the block the whole 3% bar, while the requirements share it between levels; the chip level's share is not set (doc/integration.rst).
-- Everything in signoff/pending and tb/pending.
+- Port-register skew meets the review's 5% window (39.2 ps at SS against 50 ps) but not our own aim of 30 ps.
+- Everything in signoff/pending.
 
 ## Use
 
