@@ -1,9 +1,10 @@
 kind = "block"
 kit = "asap7"
 
-# Planned size is about 48,000 cells; this is a ceiling at twice that, because
-# synthesis settings alone move the count by half.
-cells = 96000
+# The first synthesis at ENGINES = 7 counted 30,638 cells, against about 48,000
+# planned. This is a ceiling at twice the counted size, because synthesis
+# settings alone move the count by half.
+cells = 61000
 
 [limits]
 # 3% of the supply at 1.25 times the virus power. Static drop is linear in load
@@ -89,3 +90,10 @@ min = 1.0
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 10
+
+# OUTLINE
+# Fixed at RTL freeze: 343.17 x 245.16 um (1.4:1) at 53% starting utilization.
+[[goal]]
+figure = "die_area_um2"
+min = 84131
+max = 84132
