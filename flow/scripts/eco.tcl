@@ -10,6 +10,12 @@ load_design 5_route_routed.odb 5_route.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
+# The flow's stages bar these cells themselves, and a script of our own must
+# too. Without the list the sixth run's ECO mended hold at the key ports with
+# HB4xp67 delay cells of 237 ps at SS, and the worst setup at SS fell from
+# +131.4 to +68.4 ps.
+set_dont_use $::env(DONT_USE_CELLS)
+
 # The parasitics come from flow/scripts/eco_extract.tcl, run in a session of
 # its own before this one.
 read_spef $::env(RESULTS_DIR)/5_route_routed.spef
@@ -58,87 +64,18 @@ foreach inst [$block getInsts] {
 
 # CLOCK SINK SLEW
 # Sign-off holds every clock pin of a register or SRAM to 60 ps at the typical
-# corner. A few ring_clk leaf nets reach registers spread over some tens of um
-# with a long wire, and their far sinks see up to 110 ps. Each clock net with a
-# sink over the limit at the slow corner gets a buffer beside each group of its
-# sinks (those within 12 um of the group's first sink), which then
-# drives that group over a short wire.
-proc split_slow_clock_nets {limit_ps group_um cell} {
-  set block [ord::get_db_block]
-  set nets [dict create]
-  foreach pin [get_pins -hierarchical */CLK] {
-    set slew [get_property $pin slew_max]
-    if {$slew ne "" && $slew > $limit_ps} {
-      dict set nets [get_full_name [get_nets -of_objects $pin]] 1
-    }
-  }
-  foreach pin [get_pins -hierarchical */clk] {
-    set slew [get_property $pin slew_max]
-    if {$slew ne "" && $slew > $limit_ps} {
-      dict set nets [get_full_name [get_nets -of_objects $pin]] 1
-    }
-  }
-  set added 0
-  foreach net_name [dict keys $nets] {
-    set net [get_nets $net_name]
-    # Loads with their places, in um.
-    set loads {}
-    foreach pin [get_pins -of_objects $net -filter "direction==input"] {
-      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-      set box [$inst getBBox]
-      set x [expr {([$box xMin] + [$box xMax]) / 2000.0}]
-      set y [expr {([$box yMin] + [$box yMax]) / 2000.0}]
-      lappend loads [list $pin $x $y]
-    }
-    # Groups: each load joins the first group whose seed lies within reach.
-    set groups {}
-    foreach load $loads {
-      lassign $load pin x y
-      set placed 0
-      for {set g 0} {$g < [llength $groups]} {incr g} {
-        lassign [lindex $groups $g] sx sy members
-        if {abs($x - $sx) + abs($y - $sy) <= $group_um} {
-          lset groups $g [list $sx $sy [concat $members [list $load]]]
-          set placed 1
-          break
-        }
-      }
-      if {!$placed} {
-        lappend groups [list $x $y [list $load]]
-      }
-    }
-    foreach group $groups {
-      set members [lindex $group 2]
-      set pins {}
-      set cx 0.0
-      set cy 0.0
-      foreach member $members {
-        lappend pins [lindex $member 0]
-        set cx [expr {$cx + [lindex $member 1]}]
-        set cy [expr {$cy + [lindex $member 2]}]
-      }
-      set cx [expr {$cx / [llength $members]}]
-      set cy [expr {$cy / [llength $members]}]
-      insert_buffer -buffer_cell $cell -net $net -load_pins $pins \
-        -location [list $cx $cy] -buffer_name eco_clkbuf -net_name eco_clknet
-      incr added
-    }
-    utl::info FLW 983 [format "Clock net %s: %d sinks in %d groups, a buffer for each" \
-      $net_name [llength $loads] [llength $groups]]
-  }
-  return $added
-}
-
-# REPAIR
-# Clock sinks over 60 ps at the slow corner are the same as those over sign-off's
-# 60 ps at the typical corner on this block, since wire, not the drivers, sets
-# their slew.
+# corner. Clock sinks over 60 ps at the slow corner are the same as those over
+# sign-off's 60 ps at the typical corner on this block, since wire, not the
+# drivers, sets their slew.
+source [file join [file dirname [info script]] clock_sink_buffers.tcl]
 split_slow_clock_nets 60.0 12.0 BUFx8_ASAP7_75t_$::env(PRIMARY_VT_TAG)
 
-# The margins leave room for the difference between this extraction and
-# sign-off's, which sets its own via resistances.
+# REPAIR
+# This extraction and sign-off's gave the same worst hold at FF within 0.1 ps
+# on the sixth run's database, so the ECO keeps a hold margin of its own,
+# far below the flow's, which covers the global-route estimate.
 repair_design -slew_margin 10 -cap_margin 10 -verbose
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 
 # LEGALIZATION
 set changed {}
@@ -152,6 +89,15 @@ foreach inst [$block getInsts] {
   }
 }
 utl::info FLW 980 "ECO cells new or resized: [llength $changed]"
+
+# NOTHING TO DO
+# Any detailed routing passes over the whole block, which takes the better
+# part of an hour, so a clean database is handed on as routing left it.
+if {[llength $changed] == 0} {
+  file copy -force $::env(RESULTS_DIR)/5_route_routed.odb $::env(RESULTS_DIR)/5_route.odb
+  utl::info FLW 984 "ECO found nothing to repair, 5_route.odb is the routed database."
+  exit
+}
 detailed_placement
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED"} {
