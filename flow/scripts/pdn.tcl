@@ -45,7 +45,11 @@ add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing [expr {$mesh_pit
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing [expr {$mesh_pitch / 2 - $mesh_width}] \
   -pitch $mesh_pitch -offset [lattice_offset [$die xMin] [$core xMin]] -extend_to_boundary
 
-add_pdn_connect -grid core -layers {M1 M2}
+# The M1 and M2 rails overlap along their whole length, and a full via array
+# there came to 4.1 million V1 cuts, each of them an obstacle that the detailed
+# router marks again in every worker. One cut every 0.432 um (eight sites)
+# leaves 345,000, and the cells' current still has at most 0.22 um of M1 to a cut.
+add_pdn_connect -grid core -layers {M1 M2} -cut_pitch 0.432
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 # Arrays at the default cut pitch break the V6 spacing of the DRC deck.
