@@ -58,8 +58,8 @@ $(STAMPS)/place.done: $(STAMPS)/floorplan.done $(STAMPS)/place.inputs
 # settings can change without a new synthesis.
 LAYOUT := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/layout.mk ENGINES=$(ENGINES)
 CTS_INPUTS := flow/layout.mk $(addprefix flow/scripts/,clock_tree.tcl post_cts.tcl sram_hold_buffers.tcl)
-ROUTE_INPUTS := $(addprefix flow/scripts/,pre_global_route.tcl post_global_route.tcl)
-ECO_INPUTS := flow/scripts/eco_extract.tcl flow/scripts/eco.tcl
+ROUTE_INPUTS := $(addprefix flow/scripts/,pre_global_route.tcl post_global_route.tcl clock_sink_buffers.tcl)
+ECO_INPUTS := $(addprefix flow/scripts/,eco_extract.tcl eco.tcl clock_sink_buffers.tcl)
 FINISH_INPUTS := flow/scripts/mesh_rc.tcl
 
 $(STAMPS)/cts.done: $(STAMPS)/place.done $(STAMPS)/cts.inputs
@@ -68,14 +68,19 @@ $(STAMPS)/cts.done: $(STAMPS)/place.done $(STAMPS)/cts.inputs
 
 # Routing keeps its routed and filled database as 5_route_routed.odb, which
 # the ECO stage reads, so that a new ECO starts again from routing's result.
+# The detailed router's memory grows with its batches of workers more than
+# with its threads (10.5 GB at 4 threads and 12.2 GB at 8, a tenth into the
+# first pass; 32 GB at the peak with 8), so routing and the ECO take 14 of the
+# 15 cores.
+ROUTE_CORES := 14
 $(STAMPS)/route.done: $(STAMPS)/cts.done $(STAMPS)/route.inputs
-	$(LAYOUT) do-route
+	$(LAYOUT) do-route NUM_CORES=$(ROUTE_CORES)
 	cp $(RESULTS)/5_route.odb $(RESULTS)/5_route_routed.odb
 	touch $@
 
 $(STAMPS)/eco.done: $(STAMPS)/route.done $(STAMPS)/eco.inputs
 	$(LAYOUT) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
-	$(LAYOUT) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(LAYOUT) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco NUM_CORES=$(ROUTE_CORES)
 	touch $@
 
 $(STAMPS)/finish.done: $(STAMPS)/eco.done $(STAMPS)/finish.inputs
@@ -90,8 +95,15 @@ route: $(STAMPS)/route.done
 eco: $(STAMPS)/eco.done
 finish: $(STAMPS)/finish.done
 
+# DATABASES AS THEY STAND
+# With NO_REBUILD=1 the reports, checks and views read the databases as they
+# are, without first bringing the stages up to date.
+SYNTHESIZED := $(if $(NO_REBUILD),,synth)
+PLACED := $(if $(NO_REBUILD),,place)
+FINISHED := $(if $(NO_REBUILD),,finish)
+
 # REPORTS
-place-timing: place
+place-timing: $(PLACED)
 	STAGE=3_place REPORT=build/flow/reports/asap7/acl_slice/engines$(ENGINES)/3_place_timing.txt \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_timing.tcl
 
@@ -129,16 +141,16 @@ check-port-skew-fault:
 	  CORNERS=slow RUN_LOG_NAME_STEM=$(STAGE)_port_skew_fault
 	grep -q "^PORT SKEW CHECK FAIL" build/flow/logs/asap7/acl_slice/engines$(ENGINES)/$(STAGE)_port_skew_fault.log
 
-place-image: place
+place-image: $(PLACED)
 	QT_QPA_PLATFORM=offscreen ODB=$(RESULTS)/3_place.odb IMAGE=$(CURDIR)/runs/place_engines$(ENGINES).png \
 	  openroad -no_init -gui -threads 2 -exit flow/scripts/place_image.tcl
 
 # CHECKS ON THE PLACED DATABASE
 CHECK_STAGE ?= 3_place
 CHECK_DB := $(RESULTS)/$(CHECK_STAGE).odb
-CHECK_DEP := $(if $(filter 6_final,$(CHECK_STAGE)),finish,place)
+CHECK_DEP := $(if $(filter 6_final,$(CHECK_STAGE)),$(FINISHED),$(PLACED))
 
-early: place
+early: $(PLACED)
 	signoff run $(CONFIG) --early $(RESULTS)/3_place.odb --out build/signoff/early
 
 check-floorplan: $(CHECK_DEP)
@@ -146,7 +158,7 @@ check-floorplan: $(CHECK_DEP)
 	  openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
 
 # The rule check must fail on a placed database with a pin moved to the wrong edge.
-check-floorplan-fault: place
+check-floorplan-fault: $(PLACED)
 	ODB_IN=$(RESULTS)/3_place.odb openroad -exit -no_init -no_splash -threads 1 tests/cases/floorplan_fault.tcl
 	! ODB=build/checks/floorplan_fault.odb ENGINES=$(ENGINES) FLOW_CONFIG=flow/config.mk \
 	  openroad -exit -no_init -no_splash scripts/check_floorplan.tcl > build/checks/floorplan_fault.log
@@ -162,7 +174,7 @@ check-faults: check-floorplan-fault check-scan-fault check-xprop-fault check-gat
 check-scan: $(CHECK_DEP)
 	scripts/scan_shift_sim.sh $(CHECK_DB) build/checks/scan_$(CHECK_STAGE)
 
-check-scan-fault: place
+check-scan-fault: $(PLACED)
 	scripts/scan_shift_sim.sh --case tests/cases/scan_broken_chain.sed --expect-fail $(RESULTS)/3_place.odb build/checks/scan_broken
 	scripts/scan_shift_sim.sh --case tests/cases/scan_sram_enabled.sed --expect-fail $(RESULTS)/3_place.odb build/checks/scan_sram
 
@@ -194,10 +206,10 @@ check-vt-fault:
 	! python3 scripts/check_vt_share.py tests/cases/vt_mostly_slvt.v > build/checks/vt_fault.log
 	grep -q "^VT CHECK FAIL: SLVT 70.00%" build/checks/vt_fault.log
 
-check-idle-power: synth
+check-idle-power: $(SYNTHESIZED)
 	python3 scripts/check_idle_power.py --netlist $(RESULTS)/1_2_yosys.v --out build/checks/idle_power
 
-check-idle-power-fault: synth
+check-idle-power-fault: $(SYNTHESIZED)
 	mkdir -p build/checks/idle_power_fault
 	sed -f tests/cases/idle_power_open_gates.sed $(RESULTS)/1_2_yosys.v > build/checks/idle_power_fault/netlist.v
 	test "$$(grep -c "ENA(1'b1)" build/checks/idle_power_fault/netlist.v)" -eq $$((2 * $(ENGINES)))
@@ -206,12 +218,12 @@ check-idle-power-fault: synth
 
 # On the routed database: the final netlist with its tree and hold buffers, and
 # the flow's extracted parasitics.
-check-idle-power-final: finish
+check-idle-power-final: $(FINISHED)
 	python3 scripts/check_idle_power.py --odb $(RESULTS)/6_final.odb --spef $(RESULTS)/6_final.spef \
 	  --out build/checks/idle_power_final
 
 # The idle check must also fail when one engine's SRAM clock gate is held open.
-check-idle-sram-fault: synth
+check-idle-sram-fault: $(SYNTHESIZED)
 	mkdir -p build/checks/idle_sram_fault
 	sed -f tests/cases/idle_sram_gate_open.sed $(RESULTS)/1_2_yosys.v > build/checks/idle_sram_fault/netlist.v
 	test "$$(grep -c "ENA(1'b1)" build/checks/idle_sram_fault/netlist.v)" -eq 1
@@ -220,7 +232,7 @@ check-idle-sram-fault: synth
 
 # The split by layer and the map come from the GUI heat map, so this runs
 # openroad with -gui on an offscreen display.
-ir-estimate: place
+ir-estimate: $(PLACED)
 	QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) IR_DB=$(RESULTS)/3_place.odb \
 	  IR_REPORTS=build/ir_estimate/engines$(ENGINES) IR_IMAGE=runs/ir_estimate_engines$(ENGINES).png \
 	  openroad -no_init -gui -threads 4 -exit flow/scripts/ir_estimate.tcl
@@ -229,7 +241,7 @@ ir-estimate: place
 # Timing models one corner a session, the abstract, netlist, parasitics,
 # constraints and GDS of the routed block (doc/integration.rst).
 VIEWS := build/views/engines$(ENGINES)
-views: finish
+views: $(FINISHED)
 	rm -rf $(VIEWS)
 	for corner in slow fast; do \
 	  VIEWS_DIR=$(CURDIR)/$(VIEWS) VIEWS_SDC=$(CURDIR)/constraints/func.sdc \
@@ -252,7 +264,7 @@ views: finish
 # the main figures.
 SIGNOFF_OUT := build/signoff/full
 SIGNOFF_FLAGS ?=
-signoff: finish
+signoff: $(FINISHED)
 	mkdir -p build/signoff
 	rm -f $(SIGNOFF_OUT).status
 	( signoff run $(CONFIG) -j 8 --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) > $(SIGNOFF_OUT).log 2>&1; \
