@@ -306,12 +306,10 @@ Supply and IR drop
    * - early IR estimate on the placed grid
      - 0.92% on VDD, 0.94% on VSS (estimate)
 
-The requirements share the IR-drop limit between the levels of a hierarchy, because the drops of the levels add.
-The block is signed off at 2.4% of 0.7 V at the virus power, which is the whole of the specification's 3% at 1.25 times that load.
-Sign-off feeds each rail at its bump pins, so the drop in the bumps, the package and any chip grid is not in the block's figure and adds to it.
-The block currently uses the whole bar, and the chip level has no share of it.
-A share for the chip needs a split of the 3% between the levels, with the block's limit tightened to its part.
-The early estimate leaves room for such a split, but it rests on the 6 mW SRAM figure and on a placement without a clock tree, and the ir check of sign-off has not been run.
+The block is flat and is the only level of this design, so the specification's 3% at 1.25 times the virus power belongs to it whole.
+Static drop is linear in the load current, which makes that bar 2.4% of 0.7 V (16.8 mV) at the virus power, the figure that sign-off holds the block to.
+The block's VDD and VSS pins on M9 are where the chip's bumps land, so no chip-level metal stands between a bump and the block, and there is no chip grid whose drop would add to the block's.
+Sign-off feeds each rail at its bump pins, so the resistance of the bumps and the package lies outside the block's figure.
 
 Hand-off views
 --------------
