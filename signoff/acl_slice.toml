@@ -1,5 +1,8 @@
 include = "signoff/acl_slice.limits.toml"
 design = "design.json"
+# The mutants check's analysis of survivors that only move an SRAM's pins while
+# idle did not finish within its own time-out beside the layout checks.
+patience = 3
 
 # The flow names its run folder after ENGINES (signoff run ... -D engines=7).
 [vars]
@@ -96,3 +99,14 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chained by placement after synthesis; the RTL leaves scan_in unread and scan_out low"
+
+# FAULTS
+# Holding the row select on opens one engine's SRAM clock gate and chip enable
+# while idle. No port shows it, so the bench cannot, and the idle check's SRAM
+# clock and ce_in rule must.
+[[fault]]
+name = "row_engine_idle"
+patch = "tests/cases/row_engine_idle.patch"
+build = "make synth"
+command = "make check-idle-power"
+says = "IDLE SRAM CHECK FAIL"
