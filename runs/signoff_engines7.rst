@@ -176,4 +176,47 @@ Two earlier attempts extracted the parasitics in the ECO's own session and then 
 
 Setup at SS fell from +131.4 to +68.4 ps with the ECO's buffers; it stays met.
 The one-corner sessions of flow/scripts/corner_timing.tcl agree: SS setup +60.5 ps, hold +28.9 ps; FF setup +295.9 ps, hold +8.0 ps.
-A full sign-off run on the ECO's database, and the own checks on it, have not been made yet.
+
+Full run on the ECO's database
+------------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` at commit 5fe9a7f with the locked limits of f0538d2, on the stages already built (the routed database of the sixth run and its ECO, as above), so only the sign-off command, the own checks, the one-corner timing and skew sessions and the views ran.
+The command took 31 min 28 s on 8 jobs beside the own checks.
+
+Verdict::
+
+    SIGNOFF PASS acl_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - result
+   * - setup, func, SS / TT / FF
+     - +68.4 / +221.7 / +300.0 ps, key_tuple[4] to u_key_stage.g_hash[0].u_hash.key[4]
+   * - hold, func, SS / TT / FF
+     - +28.9 / +20.9 / +8.0 ps; at FF g_engine[0].u_engine.key[53] to u_key_stage.key_s2[53]/SI
+   * - setup and hold, shift, SS
+     - +673.9 ps, +28.9 ps
+   * - port registers from the mean, core_clk, SS / TT / FF
+     - 38.6 / 29.5 / 24.0 ps (at most 50)
+   * - clock pin slew at TT
+     - 47.7 ps at worst (at most 60)
+   * - data pin slew at SS
+     - 0.314 ns at worst (at most 0.32)
+   * - power over the virus window, TT
+     - 139.7 mW (estimate, SRAMs at 6 mW)
+   * - static IR drop at the virus power
+     - VDD 1.37% (9.61 mV), VSS 1.32% (9.26 mV), at most 2.4%
+   * - routing, DRC, LVS
+     - 0 violations, opens or shorts; DRC pass on 175 of 875 windows (136,103 markers in the 15 rules that stock blocks break too); LVS pass
+   * - mutants
+     - 29 of 30 and 20 of 20; the survivor is the row-engine mutant, now also planted as a fault for the idle check
+   * - coverage, bench, gate simulation, equivalence
+     - pass
+
+The own checks passed on the same database: floorplan and scan rules, scan shift through all eight chains with no SRAM enabled, the four-state X check, 96.65% of flops gated, 6.22% SLVT, idle standard-cell power 7.86% of the workload with no SRAM clock or ce_in moving while idle, and port-register skew within 50 ps at both corners (core_clk -26.0 to +38.6 ps at SS).
+The one-corner sessions read SS setup +60.5 ps and hold +28.9 ps, FF setup +295.9 ps and hold +8.0 ps.
+runs/signoff.csv holds this run's figures.
+
+This is the first SIGNOFF PASS, but it does not come from one make signoff from a clean checkout: the database was built in several steps with the flow settings of 71fd7ab and the ECO scripts of 63cb049.
