@@ -12,12 +12,14 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 
 # REPAIR
-# On the sixth run's database the extraction took up to 25.6 ps off the hold
-# slack that the global-route estimate gave at FF (flow/scripts/parasitics_gap.tcl),
-# mostly on paths launched from the SRAM gate's long clock wires. Hold is
-# therefore repaired with 25 ps in hand, where 15 ps left 8 endpoints short at
-# sign-off. The ECO on the extracted database keeps 5 ps.
-export HOLD_SLACK_MARGIN = 25
+# The tree and the global-route stage repair hold with 15 ps in hand. On the
+# sixth run's database the extraction took up to 25.6 ps off the hold slack
+# that the global-route estimate gave at FF (flow/scripts/parasitics_gap.tcl),
+# and 8 endpoints fell short at sign-off, so hold is repaired once more after
+# global routing with 25 ps (flow/scripts/post_global_route.tcl). The ECO on the
+# extracted database keeps 5 ps.
+export HOLD_SLACK_MARGIN = 15
+export GRT_HOLD_MARGIN = 25
 export ECO_HOLD_MARGIN = 5
 # Sign-off found data pins up to 23% over the slew limit where the estimate had
 # met it, so slew and capacitance are repaired to 25% inside their limits.
