@@ -169,7 +169,7 @@ check-floorplan-fault: $(PLACED)
 # database read the placed one unless CHECK_STAGE=6_final names the routed one.
 checks: check-floorplan check-scan check-xprop check-gating check-vt check-idle-power
 
-check-faults: check-floorplan-fault check-scan-fault check-xprop-fault check-gating-fault check-vt-fault check-idle-power-fault check-idle-sram-fault
+check-faults: check-floorplan-fault check-scan-fault check-xprop-fault check-gating-fault check-vt-fault check-idle-power-fault check-idle-sram-fault ir-report-fault
 
 check-scan: $(CHECK_DEP)
 	scripts/scan_shift_sim.sh $(CHECK_DB) build/checks/scan_$(CHECK_STAGE)
@@ -238,27 +238,85 @@ ir-estimate: $(PLACED)
 	  openroad -no_init -gui -threads 4 -exit flow/scripts/ir_estimate.tcl
 
 # HAND-OFF VIEWS
-# Timing models one corner a session, the abstract, netlist, parasitics,
-# constraints and GDS of the routed block (doc/integration.rst).
+# From the routed database, one session a corner: its parasitics and timing
+# model, and in the slow session the abstract and the netlist. Then the
+# hand-off constraints of each mode and corner, and the GDS
+# (doc/integration.rst). Each session runs on two threads.
 VIEWS := build/views/engines$(ENGINES)
+VIEWS_WORK := build/views/engines$(ENGINES)_work
+VIEWS_CORNERS := slow fast
+VIEWS_MODES := func shift
+VIEWS_FILES := acl_slice.lef acl_slice.v acl_slice.gds \
+  $(foreach corner,$(VIEWS_CORNERS),acl_slice_$(corner).lib acl_slice_$(corner).spef \
+  $(foreach mode,$(VIEWS_MODES),acl_slice_$(mode)_$(corner).sdc))
+VIEWS_ENV = VIEWS_SDC=$(CURDIR)/constraints/flow.sdc
 views: $(FINISHED)
-	rm -rf $(VIEWS)
-	for corner in slow fast; do \
-	  VIEWS_DIR=$(CURDIR)/$(VIEWS) VIEWS_SDC=$(CURDIR)/constraints/func.sdc \
-	    $(LAYOUT) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl CORNERS=$$corner \
+	rm -rf $(VIEWS) $(VIEWS_WORK)
+	for corner in $(VIEWS_CORNERS); do \
+	  $(VIEWS_ENV) VIEWS_DIR=$(CURDIR)/$(VIEWS) VIEWS_WORK=$(CURDIR)/$(VIEWS_WORK) \
+	    $(LAYOUT) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl CORNERS=$$corner NUM_CORES=2 \
 	    RUN_LOG_NAME_STEM=6_views_$$corner || exit 1; \
+	  for mode in $(VIEWS_MODES); do \
+	    python3 flow/scripts/write_handoff_sdc.py --mode $$mode --corner $$corner \
+	      --arrivals $(VIEWS_WORK)/clock_arrival_$$corner.tsv constraints/$$mode.sdc \
+	      $(VIEWS)/acl_slice_$${mode}_$$corner.sdc || exit 1; \
+	  done; \
 	done
-	cp constraints/func.sdc constraints/interface.sdc $(VIEWS)/
 	cp $(RESULTS)/6_final.gds $(VIEWS)/acl_slice.gds
-	for view in acl_slice_slow.lib acl_slice_fast.lib acl_slice.lef acl_slice.v acl_slice.spef acl_slice.gds; do \
+	for view in $(VIEWS_FILES); do \
 	  test -s $(VIEWS)/$$view || { echo "VIEWS missing $$view"; exit 1; }; \
 	done
+
+# CHECK OF THE VIEWS
+# Each timing model against the flat routed block at its corner, with the
+# same parasitics and constraints, arc by arc at every port; the abstract
+# against the database; the hand-off constraints read without the sign-off
+# helper.
+.PHONY: check-views check-views-fault
+VIEWS_CHECK := build/checks/views
+VIEWS_CHECK_ARGS := --sdc constraints/flow.sdc --macro-lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_256x256.lib
+check-views:
+	rm -rf $(VIEWS_CHECK)
+	for corner in $(VIEWS_CORNERS); do \
+	  $(VIEWS_ENV) VIEWS_DIR=$(CURDIR)/$(VIEWS) CHECK_DIR=$(CURDIR)/$(VIEWS_CHECK) \
+	    $(LAYOUT) run RUN_SCRIPT=$(CURDIR)/scripts/check_views_flat.tcl CORNERS=$$corner NUM_CORES=2 \
+	    RUN_LOG_NAME_STEM=6_views_check_$$corner || exit 1; \
+	done
+	python3 scripts/check_views.py --views $(VIEWS) --flat $(VIEWS_CHECK) --out $(VIEWS_CHECK) $(VIEWS_CHECK_ARGS)
+
+# The check must fail on a slow model written with the port drivers in, on
+# the abstract as write_abstract_lef leaves it, and on the sign-off
+# constraints, which need the sign-off helper.
+VIEWS_FAULT := build/checks/views_fault
+check-views-fault:
+	rm -rf $(VIEWS_FAULT)
+	$(VIEWS_ENV) VIEWS_EXTRA_SDC=$(CURDIR)/tests/cases/views_port_drivers.sdc \
+	  VIEWS_DIR=$(CURDIR)/$(VIEWS_FAULT)/views VIEWS_WORK=$(CURDIR)/$(VIEWS_FAULT)/work \
+	  $(LAYOUT) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl CORNERS=slow NUM_CORES=2 \
+	  RUN_LOG_NAME_STEM=6_views_fault
+	$(VIEWS_ENV) VIEWS_DIR=$(CURDIR)/$(VIEWS_FAULT)/views CHECK_DIR=$(CURDIR)/$(VIEWS_FAULT)/check \
+	  $(LAYOUT) run RUN_SCRIPT=$(CURDIR)/scripts/check_views_flat.tcl CORNERS=slow NUM_CORES=2 \
+	  RUN_LOG_NAME_STEM=6_views_fault_check
+	! python3 scripts/check_views.py --views $(VIEWS_FAULT)/views --flat $(VIEWS_FAULT)/check \
+	  --out $(VIEWS_FAULT)/check --corners slow --parts liberty $(VIEWS_CHECK_ARGS) > $(VIEWS_FAULT)/liberty.log
+	grep -q "^FAIL slow clock_to_output result_" $(VIEWS_FAULT)/liberty.log
+	mkdir -p $(VIEWS_FAULT)/raw
+	cp $(VIEWS_FAULT)/work/acl_slice_raw.lef $(VIEWS_FAULT)/raw/acl_slice.lef
+	cp $(VIEWS_FAULT)/views/acl_slice_slow.lib constraints/interface.sdc $(VIEWS_FAULT)/raw/
+	cp constraints/func.sdc $(VIEWS_FAULT)/raw/acl_slice_func_slow.sdc
+	! python3 scripts/check_views.py --views $(VIEWS_FAULT)/raw --flat $(VIEWS_FAULT)/check \
+	  --out $(VIEWS_FAULT)/check --corners slow --modes func --parts abstract constraints \
+	  $(VIEWS_CHECK_ARGS) > $(VIEWS_FAULT)/raw.log
+	grep -q "^FAIL obstruction .* on M4 covers a pin" $(VIEWS_FAULT)/raw.log
+	grep -q "^FAIL .*acl_slice_func_slow.sdc still needs the sign-off helper" $(VIEWS_FAULT)/raw.log
 
 # SIGN-OFF
 # Every stage to GDS, then the sign-off command in both modes and, beside it,
 # the own checks on the routed database, the timing and skew reports one
 # corner a session (the skew against the review's 5% window), and the hand-off
-# views. Each part runs even when another fails; the target fails if any did.
+# views with their check and the power table; the IR report follows the
+# sign-off command. Each part runs even when another fails; the target fails if
+# any did.
 # SIGNOFF PASS alone signs the block off.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves
 # the main figures.
@@ -269,14 +327,54 @@ signoff: $(FINISHED)
 	rm -f $(SIGNOFF_OUT).status
 	( signoff run $(CONFIG) -j 8 --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) > $(SIGNOFF_OUT).log 2>&1; \
 	  echo $$? > $(SIGNOFF_OUT).status ) & \
+	( $(MAKE) --no-print-directory views check-views power-report > build/signoff/handoff.log 2>&1; \
+	  echo $$? > build/signoff/handoff.status ) & \
 	status=0; \
 	$(MAKE) --no-print-directory -k CHECK_STAGE=6_final STAGE=6_final WINDOW_PS=50 \
 	  check-floorplan check-scan check-xprop check-gating check-vt check-idle-power-final \
-	  corner-timing check-port-skew views || status=1; \
+	  corner-timing check-port-skew || status=1; \
 	wait; \
 	tail -n 1 $(SIGNOFF_OUT).log; \
 	test "$$(cat $(SIGNOFF_OUT).status)" = 0 || status=1; \
+	grep -h "CHECK\|VIEWS" build/signoff/handoff.log; \
+	test "$$(cat build/signoff/handoff.status)" = 0 || status=1; \
+	$(MAKE) --no-print-directory ir-report || status=1; \
 	exit $$status
+
+# HAND-OFF REPORTS
+.PHONY: ir-report ir-report-fault power-report virus-activity
+# The IR report reads the full sign-off run in $(SIGNOFF_OUT), and fails if that
+# run was made on another database than $(RESULTS)/6_final.odb.
+IR_OUT := build/handoff/ir
+ir-report: $(FINISHED)
+	python3 scripts/ir_report.py --signoff $(SIGNOFF_OUT) --odb $(RESULTS)/6_final.odb --config $(CONFIG) \
+	  --out $(IR_OUT) --png $(IR_OUT)/ir_virus125_{net}_engines$(ENGINES).png
+
+# The IR report must fail on a voltage file with a renamed column and on one
+# cut off inside a line.
+ir-report-fault: $(FINISHED)
+	for case in renamed truncated; do \
+	  folder=build/handoff/ir_fault/$$case; \
+	  rm -rf $$folder; mkdir -p $$folder/ir $$folder/power || exit 1; \
+	  ln -s $(CURDIR)/$(SIGNOFF_OUT)/report.json $$folder/report.json; \
+	  ln -s $(CURDIR)/$(SIGNOFF_OUT)/power/instances.tsv $$folder/power/instances.tsv; \
+	  for file in VDD.log VSS.log VDD.voltage.csv; do ln -s $(CURDIR)/$(SIGNOFF_OUT)/ir/$$file $$folder/ir/$$file; done; \
+	  cp tests/cases/ir_voltage_$$case.csv $$folder/ir/VSS.voltage.csv; \
+	  ! python3 scripts/ir_report.py --signoff $$folder --config $(CONFIG) --out $$folder/out > $$folder.log || exit 1; \
+	done
+	grep -q "^IR REPORT FAIL: no voltage column" build/handoff/ir_fault/renamed.log
+	grep -q "^IR REPORT FAIL: .*VSS.voltage.csv line 4 has 4 fields, not 6" build/handoff/ir_fault/truncated.log
+
+# Standard-cell power of the routed netlist with its parasitics under the
+# virus, the sustained workload and idle, with the SRAMs at the
+# specification's figures.
+power-report: $(FINISHED)
+	python3 scripts/power_table.py --odb $(RESULTS)/6_final.odb --spef $(RESULTS)/6_final.spef --out build/handoff/power
+
+# The virus run's activity on the final netlist, as VCD and SAIF, for the
+# chip's own IR analysis.
+virus-activity: $(FINISHED)
+	python3 scripts/virus_activity.py --odb $(RESULTS)/6_final.odb --out build/handoff/virus
 
 clean:
 	rm -rf build/flow build/stamps build/signoff build/checks

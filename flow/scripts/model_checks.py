@@ -1,0 +1,194 @@
+import argparse
+import re
+import sys
+
+CORNERS = {
+    "slow": "SS, 0.63 V, 100 C",
+    "fast": "FF, 0.77 V, 0 C",
+}
+
+PIN = re.compile(r'^\s*pin\("([^"]+)"\) \{')
+BUS = re.compile(r'^\s*bus\("([^"]+)"\) \{')
+DIRECTION = re.compile(r"^\s*direction : (\w+);")
+CAPACITANCE = re.compile(r"^(\s*capacitance : )[0-9.eE+-]+;$")
+RELATED = re.compile(r'^\s*related_pin : "([^"]+)";')
+TYPE = re.compile(r"^\s*timing_type : (\w+);")
+TABLE = re.compile(r"^\s*(rise_constraint|fall_constraint|cell_rise|cell_fall|rise_transition|fall_transition)\(")
+INDEX = re.compile(r'^\s*index_1\("([^"]*)"\);$')
+VALUES = re.compile(r'^(\s*values\(")([^"]*)("\);)$')
+AREA = re.compile(r"^(\s*area : [0-9.]+)\s*$")
+
+CHECKS = {"setup_rising": "setup", "hold_rising": "hold"}
+
+
+def load_key(text):
+    return f"{float(text):.5f}"
+
+
+def read_table(path, header):
+    with open(path) as handle:
+        if handle.readline().split() != header:
+            sys.exit(f"model_checks: {path} has no header {' '.join(header)}")
+        rows = []
+        for number, line in enumerate(handle, 2):
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != len(header):
+                sys.exit(f"model_checks: {path}:{number}: {line.strip()}")
+            rows.append(fields)
+    return rows
+
+
+def walk(path):
+    """Yields each line of the model with the pin, timing group and table it lies in."""
+    state = {"pin": None, "direction": None, "related": None, "kind": None, "table": None, "index": None}
+    with open(path) as handle:
+        for line in handle.read().splitlines():
+            if match := PIN.match(line):
+                state.update(pin=match.group(1), direction=None)
+            elif BUS.match(line):
+                state.update(pin=None, direction=None)
+            elif (match := DIRECTION.match(line)) and state["pin"]:
+                state["direction"] = match.group(1)
+            elif line.strip() == "timing() {":
+                state.update(related=None, kind=None, table=None, index=None)
+            elif match := RELATED.match(line):
+                state["related"] = match.group(1)
+            elif match := TYPE.match(line):
+                state["kind"] = match.group(1)
+            elif match := TABLE.match(line):
+                state.update(table=match.group(1), index=None)
+            elif match := INDEX.match(line):
+                state["index"] = [value.strip() for value in match.group(1).split(",")]
+            yield line, state
+
+
+def list_outputs(args):
+    """The output arcs of the model and the loads of their tables."""
+    rows = {}
+    for line, state in walk(args.model):
+        if state["kind"] == "rising_edge" and state["table"] == "cell_rise" and state["index"]:
+            rows[(state["pin"], state["related"])] = ",".join(load_key(value) for value in state["index"])
+    with open(args.output, "w") as handle:
+        handle.write("port\tclock\tloads\n")
+        for (port, clock), loads in sorted(rows.items()):
+            handle.write(f"{port}\t{clock}\t{loads}\n")
+
+
+def patch(args):
+    checks = {}
+    for port, arc, clock, transition, value in read_table(args.checks, ["port", "arc", "clock", "transition", "ps"]):
+        if value != "none":
+            checks[(port, arc, clock, transition)] = float(value)
+    tables = {}
+    for port, clock, transition, load, value, slew in read_table(
+            args.tables, ["port", "clock", "transition", "load", "ps", "slew"]):
+        tables[(port, clock, transition, load_key(load))] = (float(value), float(slew))
+
+    used = set()
+    kept = []
+    outputs = set()
+    lines = []
+    for line, state in walk(args.model):
+        pin, kind, table = state["pin"], state["kind"], state["table"]
+
+        # write_timing_model ends the area without a semicolon.
+        if match := AREA.match(line):
+            line = f"{match.group(1)};"
+
+        # The table values stand for the chip's load alone, so the output pin
+        # no longer adds the block's own wire to it.
+        elif (match := CAPACITANCE.match(line)) and pin and state["direction"] == "output":
+            line = f"{match.group(1)}0.0000;"
+
+        elif (match := VALUES.match(line)) and kind in CHECKS and table:
+            transition = table.split("_")[0]
+            key = (pin, CHECKS[kind], state["related"], transition)
+            if key in checks:
+                line = f"{match.group(1)}{checks[key]:.5f}{match.group(3)}"
+                used.add(key)
+            else:
+                kept.append(key)
+
+        elif (match := VALUES.match(line)) and kind == "rising_edge" and table:
+            transition = "rise" if "rise" in table else "fall"
+            column = 1 if table.endswith("transition") else 0
+            values = []
+            for load in state["index"] or []:
+                key = (pin, state["related"], transition, load_key(load))
+                if key not in tables:
+                    sys.exit(f"model_checks: no clock to output for {pin} {transition} at {load} fF")
+                values.append(f"{tables[key][column]:.5f}")
+            if not values:
+                sys.exit(f"model_checks: {pin} has a clock to output table without loads")
+            line = f'{match.group(1)}{",".join(values)}{match.group(3)}'
+            outputs.add(pin)
+        lines.append(line)
+
+    # An arc that the flat block has and the model lacks is an error.
+    missing = sorted(set(checks) - used)
+    for port, arc, clock, transition in missing:
+        print(f"model_checks: the model has no {arc} arc {port} {transition} against {clock}")
+    if missing:
+        sys.exit(1)
+
+    # Arcs that end on an exception (the resets' set_max_delay) keep their values.
+    for port, arc, clock, transition in kept:
+        print(f"model_checks: kept {arc} {port} {transition} against {clock} as written")
+
+    with open(args.output, "w") as handle:
+        handle.write(
+            f"/* Timing model of acl_slice at the {args.corner} corner ({CORNERS[args.corner]}), "
+            "written by make views (flow/scripts/write_views.tcl, flow/scripts/model_checks.py) "
+            "from the routed database without port drivers. Setup and hold include the block's "
+            "derates; clock to output is nominal, for the chip's load alone, and takes the chip's derates. */\n"
+        )
+        handle.write("\n".join(lines) + "\n")
+    print(f"model_checks: {len(used)} setup and hold values and {len(outputs)} clock to output tables set, "
+          f"{len(kept)} values kept")
+
+
+def port_nets(args):
+    """The parasitics of the nets on output ports alone, with the full header."""
+    kept = 0
+    with open(args.spef) as source, open(args.output, "w") as target:
+        net = []
+        for line in source:
+            if net or line.startswith("*D_NET"):
+                net.append(line)
+                if line.startswith("*END"):
+                    if any(re.match(r"\*P \S+ O\b", entry) for entry in net):
+                        target.writelines(net + ["\n"])
+                        kept += 1
+                    net = []
+            elif not kept:
+                target.write(line)
+    if not kept:
+        sys.exit(f"model_checks: {args.spef} has no net on an output port")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    commands = parser.add_subparsers(dest="command", required=True)
+    nets = commands.add_parser("port-nets", help="write the parasitics of the output port nets")
+    nets.add_argument("spef")
+    nets.add_argument("output")
+    outputs = commands.add_parser("outputs", help="list the clock to output tables to measure")
+    outputs.add_argument("model")
+    outputs.add_argument("output")
+    setter = commands.add_parser("patch", help="write the model with the measured values")
+    setter.add_argument("--corner", choices=sorted(CORNERS), required=True)
+    setter.add_argument("model")
+    setter.add_argument("checks")
+    setter.add_argument("tables")
+    setter.add_argument("output")
+    args = parser.parse_args()
+    if args.command == "outputs":
+        list_outputs(args)
+    elif args.command == "port-nets":
+        port_nets(args)
+    else:
+        patch(args)
+
+
+if __name__ == "__main__":
+    main()

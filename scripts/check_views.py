@@ -1,0 +1,548 @@
+import argparse
+import os
+import pathlib
+import re
+import subprocess
+import sys
+
+# Each port's clock, from the integration notes. Inputs need setup and hold,
+# outputs clock to output, rise and fall, at every corner.
+PORT_CLOCKS = [
+    (r"key_(valid|tuple\[\d+\]|profile\[\d+\]|ready)", "core_clk"),
+    (r"result_\w+(\[\d+\])?", "core_clk"),
+    (r"ring_(in|out)_\w+(\[\d+\])?", "ring_clk"),
+    (r"scan_(in|out)\[[0-6]\]", "core_clk"),
+    (r"scan_(in|out)\[7\]", "ring_clk"),
+]
+INPUT_ARCS = ["setup", "hold"]
+OUTPUT_ARCS = ["clock_to_output"]
+COMPARED = INPUT_ARCS + OUTPUT_ARCS
+EARLY = "clock_to_output_early"
+
+# Pin sides, from the integration notes; the supply pins are the bump pins on M9.
+SIDES = [
+    (r"core_clk|core_rst_n|key_\w+(\[\d+\])?", "west"),
+    (r"result_\w+(\[\d+\])?", "east"),
+    (r"ring_\w+(\[\d+\])?", "north"),
+    (r"scan_\w+(\[\d+\])?", "south"),
+]
+CLOCK_PORTS = {"core_clk", "ring_clk"}
+ROUTING_LAYERS = [f"M{index}" for index in range(1, 10)]
+BUMP_PINS = 12
+PIN_REACH_UM = 0.1
+
+RUN_TEXT = re.compile(r"/(work|var|tmp|opt|home|root)/|\*DATE|\d{4}-\d\d-\d\d|\d\d:\d\d:\d\d")
+
+
+class Problems:
+    def __init__(self):
+        self.count = 0
+        self.shown = {}
+
+    def fail(self, group, text, limit=20):
+        self.count += 1
+        shown = self.shown.get(group, 0)
+        if shown < limit:
+            print(f"FAIL {text}")
+        elif shown == limit:
+            print(f"FAIL {group}: further failures not shown")
+        self.shown[group] = shown + 1
+
+
+# LIBERTY
+def liberty_tokens(text):
+    text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S).replace("\\\n", " ")
+    token = re.compile(r'\s*("(?:[^"\\]|\\.)*"|[{}():;,]|[^\s{}():;,"]+)')
+    position = 0
+    tokens = []
+    while position < len(text):
+        match = token.match(text, position)
+        if not match:
+            if text[position:].strip():
+                raise ValueError(f"unreadable text at character {position}")
+            break
+        tokens.append(match.group(1))
+        position = match.end()
+    return tokens
+
+
+def liberty_group(tokens, position):
+    """Reads the statements of a group body up to its closing brace."""
+    body = []
+    while position < len(tokens) and tokens[position] != "}":
+        name = tokens[position]
+        if tokens[position + 1] == ":":
+            end = tokens.index(";", position)
+            body.append(("attribute", name, " ".join(tokens[position + 2:end]).strip('"')))
+            position = end + 1
+        elif tokens[position + 1] == "(":
+            close = tokens.index(")", position)
+            arguments = [word.strip('"') for word in tokens[position + 2:close] if word != ","]
+            if tokens[close + 1] == "{":
+                inner, position = liberty_group(tokens, close + 2)
+                body.append(("group", name, arguments, inner))
+                position += 1
+            elif tokens[close + 1] == ";":
+                body.append(("complex", name, arguments))
+                position = close + 2
+            else:
+                raise ValueError(f"unexpected {tokens[close + 1]!r} after {name}(...)")
+        else:
+            raise ValueError(f"unexpected {tokens[position + 1]!r} after {name}")
+    return body, position
+
+
+def read_liberty(path):
+    tokens = liberty_tokens(pathlib.Path(path).read_text())
+    body, position = liberty_group(tokens, 0)
+    if position != len(tokens) or len(body) != 1 or body[0][1] != "library":
+        raise ValueError("no single library group")
+    return body[0]
+
+
+def groups(body, name):
+    return [item for item in body if item[0] == "group" and item[1] == name]
+
+
+def attribute(body, name):
+    for item in body:
+        if item[0] == "attribute" and item[1] == name:
+            return item[2]
+    return None
+
+
+def model_pins(library):
+    """Pins of the model's one cell: name, direction and its timing groups."""
+    cells = groups(library[3], "cell")
+    if len(cells) != 1:
+        raise ValueError(f"{len(cells)} cells, not one")
+    cell_body = cells[0][3]
+    members = []
+    for pin in groups(cell_body, "pin"):
+        members.append(pin)
+    for bus in groups(cell_body, "bus"):
+        members.extend(groups(bus[3], "pin"))
+    pins = {}
+    for pin in members:
+        arcs = set()
+        for timing in groups(pin[3], "timing"):
+            arcs.add((attribute(timing[3], "related_pin"), attribute(timing[3], "timing_type")))
+        pins[pin[2][0]] = (attribute(pin[3], "direction"), arcs)
+    return cells[0][2][0], pins
+
+
+def wrapper_verilog(cell, pins, top):
+    ports = {}
+    for name, (direction, _) in pins.items():
+        match = re.fullmatch(r"(\w+)\[(\d+)\]", name)
+        base, index = (match.group(1), int(match.group(2))) if match else (name, None)
+        entry = ports.setdefault(base, [direction, []])
+        if index is not None:
+            entry[1].append(index)
+    declarations = []
+    for base, (direction, indices) in sorted(ports.items()):
+        width = f"[{max(indices)}:{min(indices)}] " if indices else ""
+        declarations.append(f"  {direction} {width}{base};")
+    connections = ",\n    ".join(f".{base}({base})" for base in sorted(ports))
+    return (
+        f"module {top} ({', '.join(sorted(ports))});\n"
+        + "\n".join(declarations)
+        + f"\n  {cell} u_block (\n    {connections}\n  );\nendmodule\n"
+    )
+
+
+def read_arcs(path, problems, side):
+    arcs = {}
+    try:
+        lines = pathlib.Path(path).read_text().splitlines()
+    except OSError as error:
+        problems.fail("arcs", f"{side} arcs: {error}")
+        return None
+    if not lines or lines[0].split("\t") != ["port", "arc", "clock", "transition", "ps"]:
+        problems.fail("arcs", f"{side} arcs: {path} has no arc table header")
+        return None
+    for number, line in enumerate(lines[1:], 2):
+        fields = line.split("\t")
+        try:
+            port, arc, clock, transition, value = fields
+            arcs[(port, arc, clock, transition)] = None if value == "none" else float(value)
+        except ValueError:
+            problems.fail("arcs", f"{side} arcs: {path}:{number} cannot be parsed: {line}")
+    return arcs
+
+
+def port_clock(port):
+    for pattern, clock in PORT_CLOCKS:
+        if re.fullmatch(pattern, port):
+            return clock
+    return None
+
+
+def port_group(port):
+    match = re.match(r"(key|result|ring_in|ring_out|scan_in|scan_out|scan_en|core_rst_n|ring_rst_n)", port)
+    group = match.group(1) if match else port
+    return group if group in ("scan_en", "core_rst_n", "ring_rst_n") else group + "_*"
+
+
+def run_model_session(args, environment, log):
+    command = ["sta", "-no_splash", "-exit", str(args.root / "scripts/check_views_model.tcl")]
+    with open(log, "w") as handle:
+        result = subprocess.run(command, env={**os.environ, **environment}, stdout=handle,
+                                stderr=subprocess.STDOUT, timeout=600)
+    return result.returncode
+
+
+def check_liberty(args, corner, problems):
+    lib = args.views / f"acl_slice_{corner}.lib"
+    out = args.out
+    try:
+        library = read_liberty(lib)
+        cell, pins = model_pins(library)
+    except (OSError, ValueError, IndexError) as error:
+        problems.fail("liberty", f"{corner} model {lib} cannot be parsed: {error}")
+        return
+    if RUN_TEXT.search(lib.read_text()):
+        problems.fail("liberty", f"{corner} model {lib} names a run path or a date")
+
+    # The model's own arcs, before any timing.
+    for port, (direction, arcs) in sorted(pins.items()):
+        clock = port_clock(port)
+        if clock is None:
+            continue
+        wanted = ["setup_rising", "hold_rising"] if direction == "input" else ["rising_edge"]
+        for kind in wanted:
+            if (clock, kind) not in arcs:
+                problems.fail(f"{corner} model", f"{corner} model has no {kind} arc {port} against {clock}")
+
+    top = "slice_wrapper"
+    wrapper = out / f"wrapper_{corner}.v"
+    wrapper.write_text(wrapper_verilog(cell, pins, top))
+    model_arcs = out / f"model_{corner}.tsv"
+    environment = {
+        "MODEL_LIB": str(lib.resolve()),
+        "MACRO_LIB": args.macro_lib,
+        "WRAPPER": str(wrapper.resolve()),
+        "WRAPPER_TOP": top,
+        "VIEWS_SDC": " ".join(str(pathlib.Path(sdc).resolve()) for sdc in args.sdc),
+        "ARCS": str(model_arcs.resolve()),
+    }
+    status = run_model_session(args, environment, out / f"model_{corner}.log")
+    if status != 0:
+        problems.fail("liberty", f"{corner} model session failed (see {out}/model_{corner}.log)")
+        return
+
+    flat = read_arcs(args.flat / f"flat_{corner}.tsv", problems, f"{corner} flat")
+    model = read_arcs(model_arcs, problems, f"{corner} model")
+    if flat is None or model is None:
+        return
+
+    # ARC BY ARC
+    worst = {}
+    early = {}
+    compared = 0
+    for key in sorted(set(flat) | set(model)):
+        port, arc, clock, transition = key
+        flat_value, model_value = flat.get(key), model.get(key)
+        group = f"{corner} {arc} {port_group(port)}"
+        if arc == EARLY:
+            if flat_value is not None and model_value is not None:
+                difference = model_value - flat_value
+                if group not in early or abs(difference) > abs(early[group][0]):
+                    early[group] = (difference, port, transition, flat_value, model_value)
+            continue
+        if arc not in COMPARED:
+            problems.fail("arcs", f"{corner} unknown arc {arc} at {port}")
+            continue
+        required = port_clock(port) == clock and (
+            (arc in INPUT_ARCS and not port.startswith(("key_ready", "result_", "ring_out_", "scan_out")))
+            or (arc in OUTPUT_ARCS and port.startswith(("key_ready", "result_", "ring_out_", "scan_out"))))
+        if flat_value is None and model_value is None:
+            if required:
+                problems.fail(group, f"{corner} {arc} {port} {transition} against {clock} missing on both sides")
+            continue
+        if key not in flat or flat_value is None:
+            problems.fail(group, f"{corner} {arc} {port} {transition} against {clock} missing in the flat block")
+            continue
+        if key not in model or model_value is None:
+            problems.fail(group, f"{corner} {arc} {port} {transition} against {clock} missing in the model")
+            continue
+        compared += 1
+        difference = model_value - flat_value
+        limit = max(args.tolerance_ps, args.tolerance_pct / 100 * abs(flat_value))
+        if group not in worst or abs(difference) / limit > worst[group][0]:
+            worst[group] = (abs(difference) / limit, difference, limit, port, transition, flat_value, model_value)
+        if abs(difference) > limit:
+            problems.fail(group, f"{corner} {arc} {port} {transition} against {clock}: model {model_value:.1f} ps, "
+                          f"flat {flat_value:.1f} ps, off by {difference:+.1f} ps against {limit:.1f} ps")
+
+    print(f"VIEWS CHECK {corner}: {compared} arcs compared")
+    for group, (_, difference, limit, port, transition, flat_value, model_value) in sorted(worst.items()):
+        print(f"  {group:36s} worst {difference:+7.2f} ps (limit {limit:5.2f}) at {port} {transition}: "
+              f"flat {flat_value:8.2f}, model {model_value:8.2f}")
+    for group, (difference, port, transition, flat_value, model_value) in sorted(early.items()):
+        print(f"  {group:36s} worst {difference:+7.2f} ps at {port} {transition}: flat {flat_value:8.2f}, "
+              f"model {model_value:8.2f} (early path, not judged)")
+
+
+# ABSTRACT
+def read_lef(path):
+    macro = {"pins": {}, "obs": {}, "size": None, "class": None}
+    pin = port = layer = None
+    section = None
+    for number, raw in enumerate(pathlib.Path(path).read_text().splitlines(), 1):
+        line = raw.strip()
+        words = line.rstrip(";").split()
+        if not words or line.startswith("#"):
+            continue
+        if words[0] == "MACRO":
+            macro["name"] = words[1]
+        elif words[0] == "CLASS" and section is None:
+            macro["class"] = words[1]
+        elif words[0] == "SIZE":
+            macro["size"] = (float(words[1]), float(words[3]))
+        elif words[0] == "PIN":
+            pin = {"direction": None, "use": None, "ports": []}
+            macro["pins"][words[1]] = pin
+            section = "pin"
+        elif words[0] == "DIRECTION" and section == "pin":
+            pin["direction"] = words[1]
+        elif words[0] == "USE" and section == "pin":
+            pin["use"] = words[1]
+        elif words[0] == "PORT":
+            port = []
+            pin["ports"].append(port)
+        elif words[0] == "OBS":
+            section = "obs"
+        elif words[0] == "LAYER":
+            layer = words[1]
+            if section == "obs":
+                macro["obs"].setdefault(layer, [])
+        elif words[0] == "RECT":
+            rect = tuple(round(float(value) * 1000) for value in words[1:5])
+            if len(rect) != 4 or rect[0] >= rect[2] or rect[1] >= rect[3]:
+                raise ValueError(f"line {number}: bad rectangle {line}")
+            if section == "obs":
+                macro["obs"][layer].append(rect)
+            elif port is not None:
+                port.append((layer, rect))
+            else:
+                raise ValueError(f"line {number}: rectangle outside a port")
+        elif words[0] == "END" and len(words) > 1 and pin is not None and section == "pin":
+            section = None
+            pin = port = None
+    return macro
+
+
+def union_area(rects):
+    """Area of the union of rectangles, slab by slab."""
+    edges = sorted({y for rect in rects for y in (rect[1], rect[3])})
+    area = 0
+    for low, high in zip(edges, edges[1:]):
+        spans = sorted((rect[0], rect[2]) for rect in rects if rect[1] < high and rect[3] > low)
+        covered, reach = 0, None
+        for start, end in spans:
+            if reach is None or start > reach:
+                covered += end - start
+                reach = end
+            elif end > reach:
+                covered += end - reach
+                reach = end
+        area += covered * (high - low)
+    return area
+
+
+def overlaps(first, second):
+    return first[0] < second[2] and second[0] < first[2] and first[1] < second[3] and second[1] < first[3]
+
+
+def check_abstract(args, problems):
+    lef = args.views / "acl_slice.lef"
+    try:
+        text = lef.read_text()
+        macro = read_lef(lef)
+    except (OSError, ValueError, IndexError) as error:
+        problems.fail("abstract", f"abstract {lef} cannot be parsed: {error}")
+        return
+    if not text.startswith("# ") or "write_views.tcl" not in text.splitlines()[0]:
+        problems.fail("abstract", "abstract does not name its generator on its first line")
+    if RUN_TEXT.search(text):
+        problems.fail("abstract", "abstract names a run path or a date")
+
+    # Database pins, as the flat session wrote them.
+    die = None
+    database = {}
+    for line in (args.flat / "pins.tsv").read_text().splitlines()[1:]:
+        name, direction, use, shape, layer, *corners = line.split("\t")
+        rect = tuple(round(float(value) * 1000) for value in corners)
+        if name == "die":
+            die = rect
+            continue
+        entry = database.setdefault(name, {"direction": direction, "use": use, "shapes": {}})
+        entry["shapes"].setdefault(shape, set()).add((layer, rect))
+    if die is None or die[:2] != (0, 0):
+        problems.fail("abstract", "the database dump has no die at the origin")
+        return
+
+    if macro.get("name") != "acl_slice" or macro["class"] != "BLOCK":
+        problems.fail("abstract", f"abstract is {macro.get('name')} of class {macro['class']}, not block acl_slice")
+    if macro["size"] is None or tuple(round(value * 1000) for value in macro["size"]) != die[2:]:
+        problems.fail("abstract", f"abstract size {macro['size']} is not the die {die}")
+
+    sides = {}
+    for name, entry in sorted(database.items()):
+        pin = macro["pins"].get(name)
+        if pin is None:
+            problems.fail("abstract", f"abstract has no pin {name}")
+            continue
+        direction = {"INPUT": "INPUT", "OUTPUT": "OUTPUT", "INOUT": "INOUT"}[entry["direction"]]
+        use = {"POWER": "POWER", "GROUND": "GROUND"}.get(entry["use"], "CLOCK" if name in CLOCK_PORTS else "SIGNAL")
+        if pin["direction"] != direction or pin["use"] != use:
+            problems.fail("abstract", f"pin {name} is {pin['direction']} {pin['use']}, not {direction} {use}")
+        wanted = sorted(sorted(shape) for shape in entry["shapes"].values())
+        written = sorted(sorted(port) for port in pin["ports"])
+        if entry["use"] in ("POWER", "GROUND"):
+            if written != wanted:
+                problems.fail("abstract", f"supply pin {name}: {len(written)} ports, not the {len(wanted)} bump pins "
+                              "of the database with their shapes")
+            layers = {layer for port in pin["ports"] for layer, _ in port}
+            if len(pin["ports"]) != BUMP_PINS or layers != {"M9"}:
+                problems.fail("abstract", f"supply pin {name} has {len(pin['ports'])} ports on {sorted(layers)}, "
+                              f"not {BUMP_PINS} on M9")
+            sides.setdefault(f"{name} bumps on M9", 0)
+            sides[f"{name} bumps on M9"] += len(pin["ports"])
+            continue
+        if sorted(set().union(*map(set, written))) != sorted(set().union(*map(set, wanted))):
+            problems.fail("abstract", f"pin {name} has other shapes than in the database")
+        for pattern, side in SIDES:
+            if re.fullmatch(pattern, name):
+                break
+        else:
+            side = None
+        edges = set()
+        for port in pin["ports"]:
+            for layer, (x1, y1, x2, y2) in port:
+                if x1 == 0:
+                    edges.add("west")
+                if x2 == die[2]:
+                    edges.add("east")
+                if y1 == 0:
+                    edges.add("south")
+                if y2 == die[3]:
+                    edges.add("north")
+        if side is None or edges != {side}:
+            problems.fail("abstract", f"pin {name} lies on {sorted(edges) or 'no edge'}, not on the {side} edge")
+        key = f"{side} " + " ".join(sorted({layer for port in pin["ports"] for layer, _ in port}))
+        sides[key] = sides.get(key, 0) + 1
+    for name in sorted(set(macro["pins"]) - set(database)):
+        problems.fail("abstract", f"abstract pin {name} is not in the database")
+
+    # Obstructions keep the chip off every routing layer but at the pins.
+    die_area = die[2] * die[3]
+    for layer in ROUTING_LAYERS:
+        rects = macro["obs"].get(layer)
+        if not rects:
+            problems.fail("abstract", f"abstract has no obstruction on {layer}")
+            continue
+        pin_rects = [rect for pin in macro["pins"].values() for port in pin["ports"]
+                     for pin_layer, rect in port if pin_layer == layer]
+        for rect in rects:
+            if not (0 <= rect[0] and 0 <= rect[1] and rect[2] <= die[2] and rect[3] <= die[3]):
+                problems.fail("abstract", f"obstruction {rect} on {layer} leaves the die")
+            if any(overlaps(rect, pin_rect) for pin_rect in pin_rects):
+                problems.fail("abstract", f"obstruction {rect} on {layer} covers a pin")
+        reach = round(PIN_REACH_UM * 1000)
+        near_pins = [(max(0, x1 - reach), max(0, y1 - reach), min(die[2], x2 + reach), min(die[3], y2 + reach))
+                     for x1, y1, x2, y2 in pin_rects]
+        if union_area(rects + near_pins) != die_area:
+            problems.fail("abstract", f"obstructions on {layer} leave the die open away from the pins")
+        sides[f"obstruction {layer}"] = len(rects)
+    for layer in sorted(set(macro["obs"]) - set(ROUTING_LAYERS)):
+        problems.fail("abstract", f"abstract obstructs {layer}, which is no routing layer of the block")
+
+    print("VIEWS CHECK abstract: " + ", ".join(f"{key} {count}" for key, count in sorted(sides.items())))
+
+
+# HAND-OFF CONSTRAINTS
+def check_constraints(args, problems):
+    lib = args.views / f"acl_slice_{args.corners[0]}.lib"
+    try:
+        cell, pins = model_pins(read_liberty(lib))
+    except (OSError, ValueError, IndexError) as error:
+        problems.fail("constraints", f"model {lib} cannot be parsed: {error}")
+        return
+    top = "slice_wrapper"
+    wrapper = args.out / "wrapper_constraints.v"
+    wrapper.write_text(wrapper_verilog(cell, pins, top))
+    for corner in args.corners:
+        for mode in args.modes:
+            sdc = args.views / f"acl_slice_{mode}_{corner}.sdc"
+            before = problems.count
+            if not sdc.is_file():
+                problems.fail("constraints", f"no hand-off constraints {sdc}")
+                continue
+            text = sdc.read_text()
+            if not text.startswith("# ") or "write_handoff_sdc.py" not in text.splitlines()[0]:
+                problems.fail("constraints", f"{sdc} does not name its generator on its first line")
+            if re.search(r"at_mean_arrival|mean_clock_arrival|/opt/signoff|\{\*\}\$", text):
+                problems.fail("constraints", f"{sdc} still needs the sign-off helper")
+            libs = args.flat / f"libs_{corner}.txt"
+            if not libs.is_file():
+                problems.fail("constraints", f"no cell library list {libs} from the flat session")
+                continue
+            environment = {
+                "MODEL_LIB": str((args.views / f"acl_slice_{corner}.lib").resolve()),
+                "MACRO_LIB": args.macro_lib,
+                "CELL_LIBS": " ".join(libs.read_text().split()),
+                "WRAPPER": str(wrapper.resolve()),
+                "WRAPPER_TOP": top,
+                "HANDOFF_SDC": str(sdc.resolve()),
+            }
+            log = args.out / f"constraints_{mode}_{corner}.log"
+            status = run_model_session(args, environment, log)
+            # Only what the constraints bring counts, not the libraries' own warnings.
+            text = log.read_text()
+            start = text.find("VIEWS CHECK reading")
+            messages = [line for line in text[max(start, 0):].splitlines()
+                        if re.match(r"\s*\[?(Warning|Error|WARNING|ERROR)", line)]
+            if start < 0:
+                messages.append("the session stopped before the constraints")
+            if status != 0 or messages:
+                problems.fail("constraints", f"{sdc} does not read cleanly: {messages[:1] or 'exit ' + str(status)}")
+            if problems.count == before:
+                print(f"VIEWS CHECK constraints {mode} {corner}: read without the sign-off helper")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--views", type=pathlib.Path, required=True)
+    parser.add_argument("--flat", type=pathlib.Path, required=True, help="folder of the flat sessions' tables")
+    parser.add_argument("--out", type=pathlib.Path, required=True)
+    parser.add_argument("--sdc", nargs="+", required=True, help="the constraints the views were written from")
+    parser.add_argument("--macro-lib", required=True)
+    parser.add_argument("--corners", nargs="+", default=["slow", "fast"])
+    parser.add_argument("--modes", nargs="+", default=["func", "shift"])
+    parser.add_argument("--parts", nargs="+", default=["liberty", "abstract", "constraints"],
+                        choices=["liberty", "abstract", "constraints"])
+    parser.add_argument("--tolerance-ps", type=float, default=5.0)
+    parser.add_argument("--tolerance-pct", type=float, default=2.0)
+    args = parser.parse_args()
+    args.root = pathlib.Path(__file__).resolve().parent.parent
+    args.out.mkdir(parents=True, exist_ok=True)
+
+    problems = Problems()
+    if "liberty" in args.parts:
+        for corner in args.corners:
+            check_liberty(args, corner, problems)
+    if "abstract" in args.parts:
+        check_abstract(args, problems)
+    if "constraints" in args.parts:
+        check_constraints(args, problems)
+
+    if problems.count:
+        print(f"VIEWS CHECK FAIL: {problems.count} problems in {' '.join(args.parts)} at {' '.join(args.corners)}")
+        sys.exit(1)
+    print(f"VIEWS CHECK PASS: {' '.join(args.parts)} at {' '.join(args.corners)}")
+
+
+if __name__ == "__main__":
+    main()

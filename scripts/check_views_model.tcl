@@ -1,0 +1,34 @@
+source [file join [file dirname [info script]] port_arcs.tcl]
+
+# The model is read first, so that the session takes its units (ps and fF,
+# as the constraints use). The kit's SRAM view gives the SRAM derate of the
+# constraints a cell to name, and the hand-off constraints also name the
+# driver cell of the ports.
+if {[catch {
+  read_liberty $::env(MODEL_LIB)
+  read_liberty $::env(MACRO_LIB)
+  if {[info exists ::env(CELL_LIBS)]} {
+    foreach lib $::env(CELL_LIBS) {
+      read_liberty $lib
+    }
+  }
+  read_verilog $::env(WRAPPER)
+  link_design $::env(WRAPPER_TOP)
+
+  # HAND-OFF CONSTRAINTS
+  # Read alone, as chip integration reads them, without the sign-off helper.
+  if {[info exists ::env(HANDOFF_SDC)]} {
+    puts "VIEWS CHECK reading $::env(HANDOFF_SDC)"
+    read_sdc $::env(HANDOFF_SDC)
+    puts "VIEWS CHECK read $::env(HANDOFF_SDC)"
+    exit 0
+  }
+
+  # MODEL ARCS
+  port_arcs::read_constraints $::env(VIEWS_SDC)
+  set_propagated_clock [all_clocks]
+  port_arcs::write $::env(ARCS)
+} message]} {
+  puts "Error: $message"
+  exit 1
+}

@@ -1,0 +1,160 @@
+namespace eval port_arcs {
+  variable clocks {core_clk ring_clk}
+}
+
+# The constraints are read with set_driving_cell left out. The chip puts its
+# own drivers on the ports, and a timing model written with them counts the
+# clock port's driver into every arc.
+proc port_arcs::read_constraints { files } {
+  rename ::set_driving_cell ::port_arcs::kept_set_driving_cell
+  proc ::set_driving_cell { args } {}
+  set failed [catch {
+    foreach file $files {
+      read_sdc $file
+    }
+  } message options]
+  rename ::set_driving_cell {}
+  rename ::port_arcs::kept_set_driving_cell ::set_driving_cell
+  if {$failed} {
+    return -options $options $message
+  }
+}
+
+proc port_arcs::ps { seconds } {
+  return [format %.3f [expr {$seconds * 1e12}]]
+}
+
+proc port_arcs::data_ports { direction } {
+  variable clocks
+  set ports {}
+  foreach port [get_ports *] {
+    set name [get_full_name $port]
+    if {[get_property $port direction] eq $direction && $name ni $clocks} {
+      lappend ports $name
+    }
+  }
+  return [lsort -dictionary $ports]
+}
+
+# Only path ends with a check count. A path that ends on set_max_delay, as
+# from the resets, is left out.
+proc port_arcs::check_end { port transition clock side } {
+  set ends [find_timing_paths -${transition}_from [get_ports $port] -to [get_clocks $clock] \
+    -path_delay $side -group_path_count 1 -endpoint_path_count 1]
+  foreach end $ends {
+    if {[$end is_check]} {
+      return $end
+    }
+  }
+  return ""
+}
+
+# INPUTS
+# Setup and hold against the clock at its port, as a timing model states
+# them: with the input changing at the clock edge, setup is the data delay
+# less the capture clock latency plus the register's setup time, and hold
+# the reverse. The derates of the constraints apply.
+proc port_arcs::write_inputs { handle } {
+  variable clocks
+  set inputs [data_ports input]
+  foreach clock $clocks {
+    set_input_delay 0 -clock [get_clocks $clock] [get_ports $inputs]
+    foreach port $inputs {
+      foreach transition {rise fall} {
+        foreach {arc side} {setup max hold min} {
+          set end [check_end $port $transition $clock $side]
+          if {$end eq ""} {
+            set value none
+          } elseif {$arc eq "setup"} {
+            set value [ps [expr {[$end data_arrival_time] - [$end target_clk_delay] + [$end margin]}]]
+          } else {
+            set value [ps [expr {[$end target_clk_delay] - [$end data_arrival_time] + [$end margin]}]]
+          }
+          puts $handle "$port\t$arc\t$clock\t$transition\t$value"
+        }
+      }
+    }
+  }
+}
+
+# OUTPUTS
+# Arrival at the output port after the clock edge at the clock port, late
+# and early, at the loads of the constraints.
+proc port_arcs::write_outputs { handle } {
+  variable clocks
+  set outputs [data_ports output]
+  foreach clock $clocks {
+    set_output_delay 0 -clock [get_clocks $clock] [get_ports $outputs]
+    foreach port $outputs {
+      foreach transition {rise fall} {
+        foreach {arc side} {clock_to_output max clock_to_output_early min} {
+          set ends [find_timing_paths -from [get_clocks $clock] -${transition}_to [get_ports $port] \
+            -path_delay $side -group_path_count 1 -endpoint_path_count 1]
+          if {[llength $ends] == 0} {
+            set value none
+          } else {
+            set value [ps [[lindex $ends 0] data_arrival_time]]
+          }
+          puts $handle "$port\t$arc\t$clock\t$transition\t$value"
+        }
+      }
+    }
+  }
+}
+
+# Rows of port, arc, clock, rise or fall and the value in ps, or "none"
+# where the port reaches no register of that clock.
+proc port_arcs::write { path {kinds {inputs outputs}} } {
+  set handle [open $path w]
+  puts $handle "port\tarc\tclock\ttransition\tps"
+  foreach kind $kinds {
+    write_$kind $handle
+  }
+  close $handle
+}
+
+# CLOCK TO OUTPUT TABLES
+# Clock to output and the slew at the port at each load of a model's table,
+# for request rows of port, clock and loads in fF separated by commas. A load
+# set after the parasitics is timed wrongly until they are read again (20 fF
+# gave the delay of 5 fF), so the output nets' parasitics are read again at
+# each load.
+proc port_arcs::write_tables { request path port_spef } {
+  set handle [open $request]
+  set rows [lrange [split [string trim [read $handle]] "\n"] 1 end]
+  close $handle
+  set by_clock [dict create]
+  foreach row $rows {
+    lassign [split $row "\t"] port clock loads
+    dict lappend by_clock $clock [list $port [split $loads ,]]
+  }
+
+  set handle [open $path w]
+  puts $handle "port\tclock\ttransition\tload\tps\tslew"
+  dict for {clock entries} $by_clock {
+    set_output_delay 0 -clock [get_clocks $clock] [get_ports [lmap entry $entries {lindex $entry 0}]]
+    foreach load [lsort -real -unique [concat {*}[lmap entry $entries {lindex $entry 1}]]] {
+      set loaded {}
+      foreach entry $entries {
+        if {$load in [lindex $entry 1]} {
+          lappend loaded [lindex $entry 0]
+        }
+      }
+      set_load $load [get_ports $loaded]
+      read_spef $port_spef
+      foreach port $loaded {
+        foreach transition {rise fall} {
+          set ends [find_timing_paths -from [get_clocks $clock] -${transition}_to [get_ports $port] \
+            -path_delay max -group_path_count 1 -endpoint_path_count 1]
+          if {[llength $ends] == 0} {
+            error "No path from $clock to $port."
+          }
+          set slew [get_property [get_ports $port] slew_max_$transition]
+          puts $handle [join [list $port $clock $transition $load \
+            [ps [[lindex $ends 0] data_arrival_time]] [format %.3f $slew]] "\t"]
+        }
+      }
+    }
+  }
+  close $handle
+}
