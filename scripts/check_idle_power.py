@@ -42,6 +42,26 @@ def fail(message):
     sys.exit(1)
 
 
+def grep_dump(vcd, codes, patterns, scalars):
+    # A virus dump runs to about a gigabyte, so only the time stamps and the
+    # lines of the given variables are read back, through grep.
+    special = set(".[]()*+?{}|^$\\")
+    alternatives = "|".join("".join("\\" + c if c in special else c for c in code) for code in codes)
+    with open(patterns, "w") as handle:
+        handle.write("#[0-9]+\n")
+        if scalars:
+            handle.write(f"[01xzXZ]({alternatives})\n")
+        handle.write(f"[bB][01xzXZ]+ ({alternatives})\n")
+    try:
+        grep = subprocess.run(["grep", "-a", "-x", "-E", "-f", patterns, vcd], stdout=subprocess.PIPE, text=True,
+                              timeout=600)
+    except (OSError, subprocess.TimeoutExpired) as error:
+        fail(f"grep on {vcd}: {error}")
+    if grep.returncode not in (0, 1):
+        fail(f"grep on {vcd} exited with status {grep.returncode}")
+    return grep
+
+
 def run(command, log, seconds, env=None):
     with open(log, "w") as handle:
         try:
