@@ -5,10 +5,11 @@ The ACL slice classifies one IPv4 5-tuple per core_clk cycle and returns hit, ru
 It is hardened once, flat, in ASAP7 at 1.0 GHz, and the switch places it 16 times, two slices per ingress pipeline.
 The hardened block has ENGINES = 7, with 14 fakeram7_256x256 macros.
 Ports, registers, the ring protocol and the effect of each reset are specified in *ACL slice interface*.
-These notes add what placing, wiring and supplying the copies needs.
+These notes add what placing, wiring, clocking and supplying the copies needs.
 
-The block is placed but not yet routed or signed off.
-The figures below come from the current netlist and the runs made so far, and they are marked where they are estimates.
+Unless a row says otherwise, the figures come from the full sign-off run on the ECO database of the sixth run (flow of commit 71fd7ab, ECO scripts of commit 63cb049).
+In that run the sign-off command and our own checks read the same routed database.
+Figures that rest on the SRAM model are estimates (see `What was not checked`_).
 
 Outline
 -------
@@ -23,15 +24,17 @@ It is fixed at RTL freeze, commit caa0772 (see *ACL slice implementation plan*, 
    * - item
      - value
    * - die
-     - 343.2 x 245.2 um (343.17 x 245.16 um in the database), origin at (0, 0)
+     - 343.17 x 245.16 um (84,132 um2), origin at (0, 0)
    * - core
-     - 341.0 x 243.0 um, 1.08 um inside each die edge
-   * - orientation
-     - R0 only (see `Placing the copies`_)
+     - 341.01 x 243.00 um, 1.08 um inside each die edge
+   * - orientations
+     - R0, MX, MY and R180 (see `Placing the copies`_)
    * - signal layers
-     - M1 to M7, with the pins on M4 (west and east edges) and M5 (north and south edges)
+     - routing on M2 to M7, pins on M4 (west and east edges) and M5 (north and south edges)
    * - supply layers
-     - M8 and M9, a mesh over the whole die, with the supply pins on M9
+     - an M8/M9 mesh over the whole die, with 12 VDD and 12 VSS pins on M9
+   * - obstruction
+     - the abstract blocks every layer over the die apart from pin access, so no chip wire crosses a copy
 
 Placing the copies
 ------------------
@@ -40,20 +43,55 @@ The supply bumps stand on a 50 um lattice with VDD and VSS in a checkerboard, so
 The block is built and signed off with a VDD bump at its die origin.
 In block coordinates VDD bumps stand at (50i, 50j) with i + j even, and VSS bumps where i + j is odd.
 
-Each copy must be placed in R0 with its die origin on a VDD site of the chip's lattice.
-Measured from any VDD site of the chip, the origin may therefore stand at (100m, 100n) or at (100m + 50, 100n + 50).
-A 50 um step in x alone or in y alone puts the origin on a VSS site and swaps the rails under all bump pins, which is not allowed.
+Each copy must be placed with its block origin, the die corner at (0, 0) in block coordinates, on a VDD site of the chip's lattice.
+Measured from any VDD site of the chip, the block origin may therefore stand at (100m, 100n) or at (100m + 50, 100n + 50).
+A 50 um step in x alone or in y alone puts it on a VSS site and swaps the rails under all bump pins, which is not allowed.
 
+A mirror about x or y maps the checkerboard onto itself, so R0, MX, MY and R180 all keep VDD over VDD when the block origin lies on a VDD site.
+A copy placed that way sees the bump sites of the sign-off run in its own coordinates, and its IR figures hold unchanged.
 The die is not a whole number of bump pitches wide or tall.
-A mirrored or rotated copy would need another origin rule, and its pin sides would change with it, so the copies are placed in R0 only.
-Copies side by side at the same y stand at least 400 um apart, or 350 um apart with a 50 um step in y.
-Copies above one another at the same x stand at least 300 um apart.
+In a mirrored copy the block origin is another corner of the placed box, and the lower-left corner of the copy lies off the lattice.
+With (X, Y) a VDD site of the chip:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 30 38
+
+   * - orientation (DEF)
+     - block origin at
+     - lower-left corner of the copy
+     - key, result, ring and scan sides
+   * - R0 (N)
+     - lower left
+     - (X, Y)
+     - west, east, north, south
+   * - MY (FN)
+     - lower right
+     - (X - 343.17, Y)
+     - east, west, north, south
+   * - MX (FS)
+     - upper left
+     - (X, Y - 245.16)
+     - west, east, south, north
+   * - R180 (S)
+     - upper right
+     - (X - 343.17, Y - 245.16)
+     - east, west, south, north
+
+Copies are not turned by 90 degrees, because every layer of the block, pins and M8/M9 mesh included, would then run across its preferred direction.
+
+Copies in R0 side by side at the same y stand at least 400 um apart, or 350 um apart with a 50 um step in y.
+Copies above one another at the same x stand at least 300 um apart, or 250 um apart with a 50 um step in x.
+An R0 copy and an MY copy with their result edges facing can stand with their block origins 700 um apart at the same y, which leaves 13.66 um between the dies.
+
+The signal pins sit on the block's M4 and M5 tracks (48 nm pitch), and 100 um is not a whole number of tracks.
+If the chip moves a copy onto its own routing tracks, the shift is at most half a track (24 nm), which is small against the 16 um bump landing and keeps the rule above.
 
 Bump pins
 ~~~~~~~~~
 
 A bump is a block pin only where its whole 16 um landing lies on the die.
-Sites on the die edge, and sites whose landing crosses it, get no pin.
+Sites on the die edge, and sites whose landing crosses it, get no pin and feed nothing in the block.
 Each pin is made of the pieces of its rail's M9 straps under the landing, three pieces covering 5.2 um of the 16 um width.
 At this die that leaves lattice columns 1 to 6 and rows 1 to 4, which gives 24 pins, 12 of each rail.
 
@@ -77,59 +115,85 @@ At this die that leaves lattice columns 1 to 6 and rows 1 to 4, which gives 24 p
      - 100, 200, 300
      - 50, 150, 250
 
+Sign-off feeds each rail over all 36 pin shapes, the three pieces under each of its 12 landings.
+The chip's bump must therefore join its pin over the whole landing.
+M9 is thin in ASAP7, and the sign-off tool's closing notes report about twice the drop for a bump fed at one point as for one fed over its landing.
+
 The count stays at 12 per rail for any die from 308 to under 358 um wide and from 208 to under 258 um tall, so a change of the outline within that range moves no bump pin.
 
 Pins
 ----
 
-Key and result pins stay level with the central channel between the north and the south SRAMs, which runs from y = 85.1 to 160.1 um.
-No pin is placed on a stretch of edge that an SRAM touches.
-The positions within each stretch come from the pin placer, and the LEF gives them exactly.
+Key and result pins stay level with the central channel between the north and the south SRAMs, which runs from y = 85.08 to 160.08 um.
+Pins are kept off the stretches of edge along the SRAMs that stand at the edge.
+The places below are those of the routed block, taken from its abstract.
+A rebuilt block may move pins within their stretches (the last column), and the LEF gives them exactly.
+Signal pins are 24 nm wide and 84 nm deep (core_clk 240 nm).
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 44 8 8 30
+   :widths: 8 32 7 7 23 23
 
    * - side
      - ports
      - count
      - layer
-     - stretch
+     - placed at (um)
+     - allowed stretch (um)
    * - west
      - core_clk
      - 1
      - M4
-     - middle of the edge, y = 122.6 um
+     - y = 122.604
+     - middle of the edge
    * - west
      - key_valid, key_ready, key_tuple, key_profile, core_rst_n
      - 115
      - M4
-     - y = 87.1 to 158.1 um
+     - y = 119.72 to 130.76
+     - y = 87.08 to 158.08
    * - east
      - result_valid, result_hit, result_rule, result_priority
      - 23
      - M4
-     - y = 87.1 to 158.1 um
+     - y = 121.55 to 123.66
+     - y = 87.08 to 158.08
    * - north
      - ring_clk, ring_rst_n, ring_in_valid, ring_in_first, ring_in_data
      - 36
      - M5
-     - west quarter, x = 0 to 85.8 um
+     - x = 55.98 to 59.34 (ring_clk at 55.98, ring_rst_n at 56.65)
+     - west quarter, x = 0 to 85.79
    * - north
      - ring_out_valid, ring_out_first, ring_out_data
      - 34
      - M5
-     - east quarter, x = 257.4 to 343.2 um
+     - x = 275.72 to 278.89
+     - east quarter, x = 257.38 to 343.17
    * - south
-     - scan_en, scan_in, scan_out
-     - 17
+     - scan_in
+     - 8
      - M5
+     - x = 0.78 to 1.07 and 34.38 to 34.67
+     - clear of the south SRAMs
+   * - south
+     - scan_out
+     - 8
+     - M5
+     - x = 150.16 to 150.83
+     - clear of the south SRAMs
+   * - south
+     - scan_en
+     - 1
+     - M5
+     - x = 184.14
      - clear of the south SRAMs
    * - top
      - VDD, VSS
      - 12 each
      - M9
      - the bump sites above
+     -
 
 Clocks and modes
 ----------------
@@ -155,10 +219,38 @@ Setup uncertainty is 30 ps on core_clk and 300 ps on ring_clk, and hold uncertai
 Each mode holds scan_en constant, so sign-off times no path from scan_en.
 The chip must therefore change scan_en only while both clocks are stopped.
 
-core_clk runs from its pin through a feeder to a root at the core centre.
-After the latest tree build the mean arrival at the core_clk registers lies about 476 ps (SS) and 271 ps (FF) after the pin, with placement parasitics.
-The port budgets below count from that mean arrival, so the chip has to clock the parser and the result receiver with the slice's insertion delay in mind.
-The Liberty views will carry the routed figures.
+core_clk runs from its pin through a feeder to a root at the core centre, and ring_clk has a small tree in the north-west corner.
+The port budgets count from the mean arrival of each clock at the slice's registers, so the chip has to clock the parser and the result receiver with the slice's insertion delay in mind.
+
+.. list-table:: Clock arrival at the registers, func mode
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - figure
+     - SS
+     - TT
+     - FF
+   * - core_clk, mean arrival after the pin
+     - 469.9 ps
+     - 341.3 ps
+     - 269.9 ps
+   * - core_clk port registers, furthest from the mean (at most 50 ps)
+     - 38.6 ps
+     - 29.5 ps
+     - 24.0 ps
+   * - ring_clk, mean arrival after the pin
+     - 297.7 ps
+     - 221.6 ps
+     - 178.7 ps
+   * - ring_clk port registers, furthest from the mean (at most 500 ps)
+     - 30.4 ps
+     - 22.7 ps
+     - 18.0 ps
+
+Sign-off drives every input, the clocks included, from a BUFx2_ASAP7_75t_R.
+That gives core_clk a transition of 72 to 76 ps at its pin at SS, 47 to 50 ps at TT and 33 to 35 ps at FF, and ring_clk 36 to 40 ps at SS and 18 to 20 ps at FF.
+These are the clock input slews at which the slack and arrival figures above were measured, and the chip's clock drivers must be no slower.
+The timing views are written without port drivers, so they take an ideal edge at every pin, and the chip's own driver and wire come on top in its timing.
 
 All 16 copies take ring_clk from one source, because each hop of the ring from one slice to the next is a ring_clk path.
 
@@ -229,22 +321,41 @@ The functional ports keep their budgets in both modes, and the scan ports are ti
      - 10 fF (out)
      - BUFx2 (in)
 
-All inputs, the clocks and resets included, are driven by BUFx2_ASAP7_75t_R in the constraints, and a chip driver must be at least that strong.
-An output must not see more than its listed load.
+A chip driver on any input must be at least as strong as BUFx2_ASAP7_75t_R, and an output must not see more than its listed load.
 With a minimum of 0 the chip must hold each input until the mean clock arrival at the slice, and each output can change from that moment on.
+The reset ports have no budget and are bounded to 1 ns inside the block (see `Resets`_).
 
 The key budget is the parser's clock-to-output and wire, since the parser sits next to the slice.
-ring_out of one slice and ring_in of the next take 5 ns each of the 10 ns ring_clk period.
-The wire between the two copies and their ring_clk skew must fit in the slack that the two slices leave, which the Liberty views show.
+It binds the block, because the worst setup path of the whole block starts at key_tuple[4], with 68.4 ps of slack at SS.
+The outputs have more room, with a worst output setup slack of 274.0 ps at SS (result_priority[5]) and a worst output hold slack of 74.4 ps at FF (key_ready).
 
-Resets
-------
+Hold margin inside the block
+----------------------------
 
-core_rst_n and ring_rst_n are asynchronous and active low, one for each clock domain.
-Each reaches only the clear pins of its two-flop synchronizer, and the path from the pin is bounded to 1 ns inside the block.
-The chip can assert and release either reset at any time, without synchronizing it and without regard to the other.
-A core reset leaves the ring running, and a ring reset leaves the lookups running.
-The edges at which each port stops and starts accepting, and what each reset clears and keeps, are given in *ACL slice interface*, section Resets.
+Sign-off times the routed block alone, flat, with its extracted parasitics, 5% early and late derates and the 10 ps hold uncertainty.
+Its hold slack in the functional mode is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 74
+
+   * - corner
+     - hold slack
+     - worst path
+   * - SS
+     - 28.9 ps
+     - u_key_stage.g_hash[0].u_hash.key[14] to u_key_stage.key_s1[14]
+   * - TT
+     - 20.9 ps
+     - g_engine[0].u_engine.key[53] to the scan input of u_key_stage.key_s2[53]
+   * - FF
+     - 8.0 ps
+     - the same path as at TT
+
+The shift mode has the same worst paths and figures.
+The block therefore leaves 8.0 ps of hold inside it, measured at FF on a register-to-register path.
+The sign-off tool's closing notes report hold inside a block 4 to 6 ps worse in flat timing with several copies than in the block alone, which leaves at least 2 ps here.
+Sign-off judges no flat timing across copies, so the chip's own flat run with all 16 copies (each copy's SPEF read with read_spef -path) is the check.
 
 Ring
 ----
@@ -252,89 +363,195 @@ Ring
 The slices form one chain on ring_clk.
 ring_out_* of each slice drives ring_in_* of the next, and the last slice returns to the ring controller.
 Each slice adds one ring_clk cycle.
-With ring_in at the west end and ring_out at the east end of the north edge, a chain that runs from west to east through the copies keeps each hop short.
+With ring_in at the west end and ring_out at the east end of the north edge, a chain that runs from west to east through R0 copies keeps each hop short.
+An MY copy has ring_in at the east end, and MX and R180 copies have the ring on their south edge.
+
+A hop from ring_out of one copy to ring_in of the next takes 5 ns at each end of the 10 ns ring_clk period.
+The wire between the two copies and their ring_clk skew must fit in what both ends leave of their 5 ns.
+In the views of the same run each copy uses under 1 ns of each end at SS, counted from its ring_clk pin, so the hop leaves the wire and the skew more than 8 ns after the 300 ps setup uncertainty.
+Both minimum budgets are 0, so hold on a hop rests on the copies' own clock-to-output against the ring_clk skew between them, and the chip times it at FF.
 
 The copies are identical and have no strap, and a frame finds its slice by the hop count in its header.
 The slice right after the controller is addressed with hop count 0, the next with 1, and so on up to 15.
 A frame that comes back with taken low reached no slice.
 A slice entering or leaving reset can leave a lone header on the ring, and the controller must discard a header whose next valid word is another header.
 
+Resets
+------
+
+core_rst_n and ring_rst_n are asynchronous and active low, one for each clock domain.
+Each reaches only the clear pins of its two-flop synchronizer, and the path from the pin is bounded to 1 ns inside the block.
+The chip can assert and release either reset at any time, without synchronizing it and without regard to the other.
+Both edges take effect through clocked copies of the synchronizer output, so the domain's clock must run for the ports to stop and start again.
+A core reset leaves the ring running, and a ring reset leaves the lookups running.
+
+Counting from the first rising edge of the domain's clock after the reset port changes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - event
+     - core_rst_n alone (core_clk edges)
+     - ring_rst_n alone (ring_clk edges)
+   * - port falls
+     - key_ready low after the 2nd or 3rd edge, result_valid low after the 3rd or 4th
+     - last ring word accepted at the 2nd or 3rd edge, ring_out_valid low after the 3rd or 4th
+   * - port rises
+     - key_ready high after the 4th or 5th edge, first key accepted at the 5th or 6th edge, its result 8 edges later
+     - first ring word accepted at the 5th or 6th edge, leaving on ring_out one edge later
+
+Which of the two edges applies follows the synchronizer and cannot be predicted.
+A ring command to a copy whose core is in reset, or whose core is reset while the command runs, ends with an error status and never runs later, and software repeats it.
+What each reset clears and keeps is given in *ACL slice interface*, Resets.
+
 Scan
 ----
 
 The design has full scan in eight chains, stitched by placement.
 scan_in[k] feeds chain k and scan_out[k] ends it.
+Both clocks shift at 10 ns (100 MHz) with scan_en held high, and the scan ports take the 3 ns budgets above.
 
-.. list-table::
+.. list-table:: Chains of the routed block
    :header-rows: 1
-   :widths: 20 30 50
+   :widths: 16 16 16 52
 
-   * - chains
+   * - chain
      - clock
-     - flops each, current placement
-   * - 0 to 6
+     - flops
+     - scan_in to scan_out
+   * - 0, 1, 2, 4, 5
      - core_clk
-     - 958 or 959
+     - 961
+     - inverted
+   * - 3, 6
+     - core_clk
+     - 962
+     - not inverted
    * - 7
      - ring_clk
      - 574
+     - not inverted
 
 No chain mixes the two clocks.
 Only the four flops of the two reset synchronizers stay out of the chains.
-The SDFH scan flop has only an inverted output, so a chain inverts once per flop, and a chain with an odd number of flops inverts from scan_in to scan_out.
+The SDFH scan flop has only an inverted output, so a chain inverts once per flop.
 The lengths follow the placement, and pattern generation must take them from the hand-off netlist.
 While scan_en is high all clock gates are open and no SRAM is read or written.
-Our shift simulation holds both resets inactive, and the chip's test mode should do the same.
+Our shift simulation on the routed block (every chain, 7,303 flops) holds both resets inactive, and the chip's test mode should do the same.
 
 Supply and IR drop
 ------------------
-
-.. list-table::
-   :header-rows: 1
-   :widths: 50 50
-
-   * - item
-     - figure
-   * - virus power
-     - 134 mW (estimate, 14 SRAMs at 6 mW and about 50 mW of standard cells)
-   * - current per rail
-     - 191 mA (estimate)
-   * - mean current per bump pin
-     - 16 mA (estimate)
-   * - IR limit of the block, at the virus power
-     - 2.4% of 0.7 V, or 16.8 mV
-   * - early IR estimate on the placed grid
-     - 0.92% on VDD, 0.94% on VSS (estimate)
 
 The block is flat and is the only level of this design, so the specification's 3% at 1.25 times the virus power belongs to it whole.
 Static drop is linear in the load current, which makes that bar 2.4% of 0.7 V (16.8 mV) at the virus power, the figure that sign-off holds the block to.
 The block's VDD and VSS pins on M9 are where the chip's bumps land, so no chip-level metal stands between a bump and the block, and there is no chip grid whose drop would add to the block's.
 Sign-off feeds each rail at its bump pins, so the resistance of the bumps and the package lies outside the block's figure.
 
+.. list-table:: Power at TT (0.7 V, 25 C), one copy
+   :header-rows: 1
+   :widths: 20 14 22 12 32
+
+   * - load
+     - standard cells
+     - SRAMs (estimate)
+     - total
+     - source
+   * - virus
+     - 49.9 mW
+     - 89.8 mW
+     - 139.7 mW
+     - sign-off power, 13,271.5 to 17,358.5 ns of the virus run
+   * - sustained workload
+     - 18.49 mW
+     - 34.62 mW
+     - 53.11 mW
+     - our idle-power check, 19,751.5 to 23,838.5 ns of the workload run
+   * - idle
+     - 1.454 mW
+     - 1.805 mW
+     - 3.258 mW
+     - our idle-power check, 12,092.5 to 15,090.5 ns of the idle run
+
+The virus SRAM figure is each macro's Liberty power plus 3.18 mW, which brings an SRAM read every cycle to the specification's 6 mW.
+The workload and idle SRAM figures are the Liberty power alone, and the specification's count of 0.4 mW for a deselected SRAM would put idle at 5.6 mW for the 14 macros.
+Idle standard-cell power is 7.86% of the sustained workload's, against the limit of 15%.
+At the virus power a copy draws about 200 mA on each rail, 16.6 mA per bump pin on average, and the 16 copies draw 2.24 W (estimate).
+
+.. list-table:: Static IR drop, fed at the bump pins
+   :header-rows: 1
+   :widths: 12 22 22 44
+
+   * - rail
+     - at the virus power
+     - at 1.25 times (linear)
+     - worst node
+   * - VDD
+     - 9.61 mV, 1.37%
+     - 12.0 mV, 1.72%
+     - clkload350 at (219.9, 176.3) um
+   * - VSS
+     - 9.26 mV, 1.32%
+     - 11.6 mV, 1.65%
+     - g_engine[4].u_engine.read_data_b[187] at (220.2, 58.9) um
+
+The limits are 2.4% at the virus power and 3% at 1.25 times it.
+Both worst nodes lie in the pair channel between engines 4 and 5, beside the read-data pins of its SRAMs, where *ACL slice implementation plan* expected the hot spots.
+
 Hand-off views
 --------------
 
-The Makefile is to build these views from the routed database.
-None of them exists yet, because the block is not routed.
+make views builds the views from the routed database, with one openroad session for each corner.
+A session with both corners loaded would give the fast model the slow clock-to-output of the SRAMs and hide hold misses at the chip level.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 80
+   :widths: 14 18 68
 
    * - view
-     - content
+     - corners
+     - content and how it is made
    * - GDS
-     - the block layout
+     -
+     - the block layout from the flow's final stage
    * - LEF
-     - outline, signal pins on M4 and M5, bump pins on M9, and obstructions
+     -
+     - the abstract (outline, signal pins on M4 and M5, bump pins on M9, obstructions), written in the SS session
    * - Liberty
-     - a timing model at each corner, SS and FF
+     - SS (0.63 V, 100 C), FF (0.77 V, 0 C)
+     - a timing model of each corner, written from constraints without port drivers, with propagated clocks and the extracted parasitics
    * - netlist
-     - the routed netlist, with the scan chains
+     -
+     - the routed netlist with the scan chains, clock tree and repair buffers, without physical-only cells such as fill and taps
    * - SPEF
-     - parasitics of the routed block
+     - SS, FF
+     - parasitics extracted from the routed database in each session, equal at both corners because the kit has one set of extraction rules
    * - SDC
-     - the functional and shift constraints
+     - SS, FF
+     - the constraints of each mode (func, shift) and corner, with the port budgets as plain delays against the clock ports
 
-Each Liberty view is written in a session with only its corner loaded, because a session with both gives every view the slow clock-to-output.
-The views are written from constraints without the driving cell on the clock ports, because the model writer adds its delay to each arc.
+The Liberty views are written without the driving cell on the ports, because the model writer adds the clock port's driver to every arc and would make hold at the chip level look better than flat timing.
+The model writer's own setup and hold values set the derates aside and were up to 36 ps optimistic at SS, and its clock-to-output lumped the output wire's capacitance and missed its resistance (up to 30 ps off).
+The models therefore keep the writer's structure and take their values from the flat routed block: setup and hold with the block's 5% derates, and clock-to-output nominal at each table load, so that the chip's derates (0.95 early, 1.05 late) scale it like any cell arc.
+The output pins carry no capacitance of their own, since the tables are indexed by the load that the chip puts on the pin, and setup and hold are scalars taken at an ideal input edge (see `Clocks and modes`_).
+The models hold only the late clock-to-output.
+At the chip, hold at a receiver of key_ready, result_*, ring_out_* or scan_out_* is therefore optimistic, by up to 74.8 ps at SS (key_ready falling) and 28.9 ps at FF, and must be timed flat or with an early model until one is written.
+The hand-off SDC files (one for each mode and corner) carry the port budgets as plain delays against the clock ports, shifted by the mean register arrival that the session measured without port drivers, and the exceptions with their reasons; they need no helper file.
+
+Two checks hold the views.
+Our view check (make check-views) times the flat routed block at each corner and compares every port arc of its Liberty model with it, within 5 ps or 2%, and checks the abstract's pins and obstructions against the database and that the hand-off SDC reads without the sign-off helper.
+Its setup and hold values come from the same measurement as the model's, so for those arcs it shows that the model carries the flat figures, not a separate characterization; the clock-to-output comparison uses another session and interpolated loads.
+Sign-off's rebuilt check holds the committed views to the ones that make views builds afresh, with Liberty figures within 1% or 0.5 ps.
+Because a model may differ from flat timing by up to 5 ps, chip-level hold at the slice's ports should keep that much beyond what the views show.
+
+What was not checked
+--------------------
+
+- Electromigration. The ASAP7 technology LEF has no current-density limits, so sign-off's IR run reports branch currents (at most 1.74 mA in a VDD grid resistor and 2.34 mA in a VSS one) and judges none. Signal wires were not checked either.
+- Dynamic drop. Sign-off computes static drop only, with ideal supplies at the bump pins and no package model. Decap, the step in current when all 16 copies start a virus load together, and supply noise were not analysed.
+- The SRAMs. The fakeram7_256x256 model has a typical view only. Timing at SS and FF uses it with a 10% derate, and its power is its Liberty figure plus the added 3.18 mW. Every timing path through an SRAM and every power and IR figure is therefore an estimate. The GDS holds the SRAMs as empty cells, and DRC and LVS took them as their LEF pins, so the memory layout must be merged in and checked at the chip level.
+- Antennas. The kit defines no antenna rules and no diode cell, so neither the router's antenna check nor sign-off judged anything, and OpenROAD's abstract carries no antenna figures for the chip's router.
+- DRC and LVS. DRC ran the flow's deck on 175 of the die's 875 windows and does not judge 136,103 markers in 15 rules that stock blocks break as well. ASAP7 has no LVS deck, so LVS traced the metal and vias to the cells' pins and extracted no devices.
+- Power. Activity comes from zero-delay simulation, so glitch power is left out.
+- Timing. No TT view is written, although sign-off timed TT. Flat timing with all 16 copies was not run.
+- Equivalence. The final netlist was compared with scan_en low only, and scan_out was not compared. The shift simulation covers the chains.

@@ -157,3 +157,33 @@ Slacks are setup at SS in ps (ideal clocks before the tree), hold is the worst o
      - 0 after the ECO's routing
      - 55%
      - signoff_engines7.rst
+   * - full sign-off run on the ECO's database
+     - 5fe9a7f (make signoff), database of 71fd7ab and 63cb049
+     - sign-off, both modes: PASS (28 passed); every own check passes
+     - +68.4
+     - 0
+     - +8.0 at FF
+     - 0
+     - 0 router violations, DRC pass
+     - 55%
+     - signoff_engines7.rst
+   * - seventh run, first attempt from a clean checkout
+     - c8ed9e0
+     - clock tree: hold repair at 25 ps stopped with RSZ-0060 after 8,417 buffers
+     - +158.8 before repair
+     -
+     - -79.0 against the 25 ps margin
+     -
+     -
+     -
+     - closure_engines7.rst
+   * - seventh run, from a clean checkout
+     - 05639a8
+     - ECO routing (tree, global route, detailed route and ECO repair done)
+     - +137.0 (ECO's extraction)
+     - 0
+     - +2.4 before the ECO's repair
+     - 0
+     - 0 after detailed routing
+     - 55%
+     - closure_engines7.rst

@@ -8,32 +8,33 @@ The block is ASAP7, flat, hardened once and placed 16 times in the switch, with 
 
 ![Routed ENGINES = 7 slice: SRAM columns, routing on M5 to M7](runs/routed_engines7.png)
 
-The design is **not signed off**.
-It is routed without a router violation, streamed to GDS, and has had one full sign-off run in both modes (runs/signoff_engines7.rst): SIGNOFF FAIL, with 24 checks passed, and slew, clock-pin slew and a 2.7 ps hold miss at FF open.
-The ECO stage on the routed database (flow/scripts/eco.tcl) has since closed slew, clock-pin slew and hold: on its database sign-off's slack, clocks and electrical checks pass at SS, TT and FF in both modes (hold +8.0 ps at FF). A full sign-off run on that database has not been made yet (see Status).
+The block has passed sign-off once: `make signoff` on the routed database of the sixth run and its ECO gave SIGNOFF PASS in both modes at SS, TT and FF, with 28 checks passed and every own check passing on the same database (runs/signoff_engines7.rst, full run on the ECO's database).
+That database was built in steps over several commits, so the closing requirement of one `make signoff` from a clean checkout is still open: the seventh run, from a clean checkout at 05639a8, had routed and was in its ECO when this status was written (runs/closure_engines7.rst).
 
 ## Targets and results
 
-| target | limit | result | run, commit |
-|---|---|---|---|
-| sustained lookups per cycle | at least 1.0 | 1.0 | first full sign-off run, 71fd7ab |
-| key-to-result latency | at most 10 cycles | 8 | first full sign-off run, 71fd7ab |
-| setup, routed, extracted | no violation at SS, TT, FF | +68.4 ps SS, +221.7 ps TT, +300.0 ps FF (func); +673.9 ps SS (shift) | sign-off timing checks after the ECO; +131.4 ps SS in the first full run, 71fd7ab |
-| hold, routed, extracted | no violation | +28.9 ps SS, +20.9 ps TT, +8.0 ps FF | sign-off timing checks after the ECO; -2.7 ps at FF in the first full run, 71fd7ab |
-| port registers from the mean clock arrival | within 5% of the period (50 ps) | 39.2 ps SS, 29.9 ps TT, 24.4 ps FF (core_clk) | first full sign-off run, 71fd7ab |
-| slew of data pins | Liberty's 0.32 ns | none over | sign-off electrical after the ECO; 40 pins over at SS in the first full run |
-| slew of clock pins | 60 ps at TT | none over | sign-off clocks after the ECO; 19 ring_clk pins over (104.2 ps) in the first full run |
-| routing | no violation | 0 router violations, no open or short; 911 mm of wire | first full sign-off run, 71fd7ab |
-| DRC, LVS | no marker, every pin on its net | pass, pass | first full sign-off run, 71fd7ab |
-| static IR drop at the virus power | at most 2.4% (3% at 1.25 times) | 1.37% VDD, 1.32% VSS at 139.5 mW; 1.71% and 1.65% at 1.25 times | sign-off power and ir over the virus window, f16ed7e |
-| idle standard-cell power | at most 15% of the sustained workload | 7.85% on the routed netlist with its extracted parasitics (1.449 of 18.450 mW); no SRAM clock or ce_in moves while idle | make check-idle-power-final on the first full run's database, 71fd7ab |
-| flops behind clock gates | at least 95% | 96.65% on the routed database | make check-gating CHECK_STAGE=6_final, 71fd7ab |
-| SLVT share of cells | at most 35% | 6.31% on the routed database | make check-vt CHECK_STAGE=6_final, 71fd7ab |
-| cells | planned about 48,000, ceiling 96,000 | 28,643 logic cells, 30,638 in all after synthesis; 26,174 counted by sign-off's size check | runs/synth_count.rst |
-| outline | 1.4:1, 53% starting utilization | die 343.17 x 245.16 um (84,132 um2), core 341.01 x 243.00 um, 53.4% at the floorplan, 54.9% routed | first full sign-off run, 71fd7ab |
-| bench coverage | 90% of lines and branches | 100% of 262 lines and 104 branches | first full sign-off run, 71fd7ab |
-| mutants | 85% of 30, 70% of 20 in control | 29 of 30 (one survivor, signoff/pending), 20 of 20 | first full sign-off run, 71fd7ab |
-| gate simulation, synthesized and final netlists | every run from random and all-ones starts | pass | first full sign-off run, 71fd7ab |
+From the full sign-off run on the ECO's database of the sixth run (make signoff at 5fe9a7f; runs/signoff_engines7.rst) and the own checks in the same make signoff; power and IR are estimates because the SRAM model is typical only and its power is partly added by hand.
+
+| target | limit | result |
+|---|---|---|
+| sustained lookups per cycle | at least 1.0 | 1.0 |
+| key-to-result latency | at most 10 cycles | 8 |
+| setup, routed, extracted | no violation at SS, TT, FF | +68.4 ps SS, +221.7 ps TT, +300.0 ps FF (func); +673.9 ps SS (shift) |
+| hold, routed, extracted | no violation | +28.9 ps SS, +20.9 ps TT, +8.0 ps FF |
+| port registers from the mean clock arrival | within 5% of the period (50 ps) | 38.6 ps SS, 29.5 ps TT, 24.0 ps FF (core_clk) |
+| slew of data pins | Liberty's 0.32 ns | none over, worst 0.314 ns at SS |
+| slew of clock pins | 60 ps at TT | none over, worst 47.7 ps |
+| routing | no violation | 0 router violations, no open or short; 912 mm of wire |
+| DRC, LVS | no marker beyond a stock block's, every pin on its net | pass, pass |
+| static IR drop at the virus power | at most 2.4% (3% at 1.25 times) | 1.37% (9.61 mV) VDD, 1.32% (9.26 mV) VSS at 139.7 mW |
+| idle standard-cell power | at most 15% of the sustained workload | 7.86% |
+| flops behind clock gates | at least 95% | 96.65% |
+| SLVT share of cells | at most 35% | 6.22% |
+| cells | ceiling 61,000 | 27,862 after synthesis, 41,167 placed in all |
+| outline | die area 84,131 to 84,132 um2 | die 343.17 x 245.16 um (84,131.56 um2), 54.9% routed |
+| bench coverage | 90% of lines and branches | 100% of lines, 100% of branches |
+| mutants | 85% of 30, 70% of 20 in control | 96.7%, 100% |
+| IR drop at 1.25 times the virus power | at most 3% (21 mV) | 12.01 mV (1.72%) VDD, 11.58 mV (1.65%) VSS, scaled from the same run (make ir-report) |
 
 ## Status
 
@@ -43,16 +44,22 @@ Closed:
 - Specification (doc/interface.rst), plan (doc/plan.rst) and review table (doc/design_review.rst).
 - Reference model (model/) and the bench's rule and key sets (tests/cases/, generated by model/gen_cases.py).
 - RTL (rtl/) and the self-checking testbench (tb/): all nine runs pass, on the RTL and on the synthesized and final netlists.
-- Synthesis, floorplan, scan swap and stitching (eight chains), placement, clock trees, global and detailed routing, fill and GDS at ENGINES = 7.
-- Equivalence of the final netlist with the synthesized one and with the RTL, structure, crossings, grid, macros, placement, routing, DRC, LVS, power and IR drop, in the first full sign-off run.
-- The integration notes (doc/integration.rst).
+- Every stage to GDS at ENGINES = 7, with the ECO stage for what the extraction finds.
+- SIGNOFF PASS in both modes at SS, TT and FF on the ECO's database of the sixth run, with every own check passing on it: floorplan and scan rules, scan shift through all eight chains with no SRAM enabled, the four-state X check, gated flops, SLVT share, idle power with no SRAM clock or ce_in moving, port-register skew, and setup and hold one corner a session.
+- The hold gap between the flow's estimate and the extraction, measured (flow/scripts/parasitics_gap.tcl, runs/closure_engines7.rst) and closed by a second hold repair after global routing at 25 ps; the ECO on the seventh run found 6 hold endpoints, against 589 in the sixth.
+- The ECO's loss of 63 ps of setup, traced to HB4xp67 delay cells that its session was free to use; it now reads the dont-use list.
+- The row-engine mutant that survived the mutants draw, now planted as a fault that the idle SRAM check catches (signoff/acl_slice.toml, FAULTS).
+- The IR bar: the block is the design's only level and takes the whole 3% at 1.25 times the virus power (doc/integration.rst).
+- Hand-off scripts: views and their check against the flat block, IR maps at 1.25 times the load, the power table and the virus activity (make views, check-views, ir-report, power-report, virus-activity).
 
 Open:
-- The full sign-off run on the ECO's database, with the own checks and the hand-off views on it (make signoff). The ECO closed slew, clock-pin slew and hold in sign-off's timing checks; its other checks have run only on the database before the ECO.
-- make signoff has run piece by piece, not yet end to end from a clean checkout; the hand-off views have been written only from a placed database as a trial.
-- The locked IR limit gives the block the whole 3% bar, while the requirements share it between levels; the chip level's share is not set (doc/integration.rst).
-- Port-register skew meets the review's 5% window (39.2 ps at SS against 50 ps) but not our own aim of 30 ps.
-- Everything in signoff/pending.
+- One make signoff from a clean checkout with SIGNOFF PASS. The seventh run (from a clean checkout at 05639a8) routed in 1 h 46 min on 14 threads against 2 h 21 min before, and its ECO touched 23 cells, but it had not reached the sign-off command when this status was written (runs/closure_engines7.rst).
+- Wall time of make signoff: the seventh run's global-route stage took 56 minutes, 46 of them in the second hold repair inside the stage, which took 7 minutes in a session of its own; moving it there is the next step towards the 4.5-hour aim.
+- Release 1.0: the views in views/ come from the ECO database of the sixth run, and sign-off's rebuilt entries, the record against a clean run and `signoff run --release` follow the seventh run.
+- The Liberty models hold only the late clock-to-output, so hold at a receiver of the slice's outputs is optimistic at the chip level (doc/integration.rst, Hand-off views).
+- The power figures of our own scripts miss the activity of the SRAM rd_out pins and of the read-data registers' D pins, which OpenSTA's VCD reader leaves out while reporting every pin annotated; sign-off's power check counts them.
+- Port-register skew meets the review's 5% window (38.6 ps at SS against 50 ps) but not our own aim of 30 ps.
+- signoff/pending is empty.
 
 ## Use
 
@@ -61,11 +68,12 @@ The sign-off command `signoff` (version 1.6d) is the project's sign-off and is n
 | command | what it does |
 |---|---|
 | `make test` | the test command that CI runs: model self-test, bench, coverage and mutants, synthesis through placement, the early sign-off run and the own checks on the placed database |
-| `make signoff` | every stage to GDS, then `signoff run signoff/acl_slice.toml` in both modes, the own checks on the routed database, the timing and skew reports one corner a session, and the hand-off views; only SIGNOFF PASS signs the block off |
+| `make signoff` | every stage to GDS, then `signoff run signoff/acl_slice.toml` in both modes, the own checks on the routed database, the timing and skew reports one corner a session, the hand-off views with their check, the power table and the IR report; only SIGNOFF PASS signs the block off |
 | `make bench` | `signoff run signoff/acl_slice.toml --only lock,design,bench` |
 | `make synth`, `make floorplan`, `make place` | the flow stages; a stage runs again only when the content of its inputs changes |
 | `make cts`, `make route`, `make eco`, `make finish` | the clock trees and repair, routing, the ECO on the routed database, and the final stage with GDS (settings in flow/layout.mk) |
-| `make views` | the hand-off views: timing models of each corner in a session of their own, abstract, netlist, parasitics, constraints and GDS |
+| `make views`, `make check-views` | the hand-off views (timing models of each corner in a session of their own, abstract, netlist, parasitics, constraints of each mode and corner, GDS), and their check against the flat routed block |
+| `make ir-report`, `make power-report`, `make virus-activity` | drop maps and hot spots at 1.25 times the virus load from the sign-off run, the power table at TT, and the virus window's VCD and SAIF for the chip's own IR tools |
 | `make checks` | the project's own checks: floorplan and scan rules, scan shift, four-state X, gated flops, SLVT share, idle power; `CHECK_STAGE=6_final` runs them on the routed database |
 | `make check-faults` | each own check on its bad input, where it must fail |
 | `make corner-timing STAGE=...`, `make check-port-skew STAGE=...` | setup and hold, and port-register skew, one corner a session |
@@ -74,6 +82,7 @@ The sign-off command `signoff` (version 1.6d) is the project's sign-off and is n
 | `make cases` | regenerates tests/cases from the model |
 
 build/ holds every result and can be removed at any time.
+`NO_REBUILD=1` runs a check, report or view on the databases as they stand, without first bringing the stages up to date.
 
 ## Layout of the repository
 
@@ -89,3 +98,4 @@ build/ holds every result and can be removed at any time.
 | signoff/ | the sign-off configuration, the locked limits and the pending list |
 | doc/ | interface, plan, review and integration notes |
 | runs/ | the runs table, run records and pictures |
+| views/ | the abstract and the timing models handed to chip integration, generated by make views |
