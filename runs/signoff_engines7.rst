@@ -220,3 +220,49 @@ The one-corner sessions read SS setup +60.5 ps and hold +28.9 ps, FF setup +295.
 runs/signoff.csv holds this run's figures.
 
 This is the first SIGNOFF PASS, but it does not come from one make signoff from a clean checkout: the database was built in several steps with the flow settings of 71fd7ab and the ECO scripts of 63cb049.
+
+IR drop at 1.25 times the virus load
+------------------------------------
+
+make ir-report on the same run (sign-off's ir results of the ECO's database, virus power 139.7 mW).
+The drops at 1.25 times are the run's static drops multiplied by 1.25, which is exact because the grid is a linear resistive network fed from fixed bump voltages.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - 1x
+     - 1.25x
+     - limit at 1.25x
+     - margin
+     - worst place
+   * - VDD
+     - 9.61 mV (1.37%)
+     - 12.01 mV (1.72%)
+     - 21 mV (3%)
+     - 8.99 mV
+     - (219.9, 176.3) um, clkload350
+   * - VSS
+     - 9.26 mV (1.32%)
+     - 11.58 mV (1.65%)
+     - 21 mV (3%)
+     - 9.42 mV
+     - (220.2, 58.9) um, g_engine[4].u_engine.read_data_b[187]
+
+The five worst spots of each rail, at least 30 um apart, with the cells within 10 um from sign-off's power/instances.tsv::
+
+    rail spot place (um)     1.25x mV  cells  leading groups by power
+    VDD  1   (219.9, 176.3)  12.01     334    engine 4 read_data_a registers 47%, repair buffers 31%, clock buffers 12%
+    VDD  2   (84.4, 156.9)   11.29     321    engine 0 read_data_a 33%, repair buffers 31%, engine 1 read_data_a 18%
+    VDD  3   (220.1, 58.6)   10.72     387    engine 4 read_data_b 38%, repair buffers 30%, engine 6 read_data_b 17%
+    VDD  4   (36.9, 243.8)   10.15       1    die top edge, far from the bumps, almost no load
+    VDD  5   (128.3, 70.5)   10.02     416    engine 2 read_data_b 39%, repair buffers 24%, clock buffers 21%
+    VSS  1   (220.2, 58.9)   11.58     395    engine 4 read_data_b 38%, repair buffers 29%, engine 6 read_data_b 17%
+    VSS  2   (36.9, 1.6)     11.54       3    die bottom edge, almost no load
+    VSS  3   (17.7, 43.2)    11.07       1    SRAM of engine 0 half b (7.05 mW at one node of the voltage file)
+    VSS  4   (134.3, 63.2)   11.02     687    repair buffers 30%, engine 2 read_data_b 24%, engine 0 read_data_b 18%
+    VSS  5   (220.3, 183.1)  11.00     388    engine 4 read_data_a 41%, repair buffers 29%, engine 6 read_data_a 14%
+
+The read-data registers beside the pair channels and the placement's repair buffers lead, as the plan expected; clock buffers come second.
+No spot needs local straps: the worst leaves 9.0 mV of the 21 mV bar at 1.25 times the load.
+Maps: runs/ir_virus125_vdd_engines7.png and runs/ir_virus125_vss_engines7.png (blue at no drop to orange at the 21 mV line, which is marked on the scale).
