@@ -266,3 +266,76 @@ The five worst spots of each rail, at least 30 um apart, with the cells within 1
 The read-data registers beside the pair channels and the placement's repair buffers lead, as the plan expected; clock buffers come second.
 No spot needs local straps: the worst leaves 9.0 mV of the 21 mV bar at 1.25 times the load.
 Maps: runs/ir_virus125_vdd_engines7.png and runs/ir_virus125_vss_engines7.png (blue at no drop to orange at the 21 mV line, which is marked on the scale).
+
+Power at TT
+-----------
+
+make power-report on the ECO's database (flow/results 6_final.odb with its 6_final.spef), zero-delay activity of the bench runs on the routed netlist. The SRAMs are counted at the specification's 6 mW when read and 0.4 mW when deselected, from the reads in each window, and are estimates; sign-off's own figure for the virus (139.7 mW) counts them at Liberty plus the added macro power and includes the rd_out nets, whose activity our script's VCD reader leaves out (0.84 mW of register D-pin power and 5.83 mW of rd_out switching).
+
+.. list-table:: Power at TT, routed netlist with extracted parasitics
+   :header-rows: 1
+
+   * - activity
+     - window (ns)
+     - total (mW)
+     - standard cells (mW)
+     - internal (mW)
+     - switching (mW)
+     - leakage (mW)
+     - clock tree (mW)
+     - SRAMs, estimate (mW)
+     - mW/mm2
+     - pJ per lookup
+   * - virus (+test=virus)
+     - 13271.5 to 17358.5
+     - 132.99
+     - 48.99
+     - 21.63
+     - 27.29
+     - 0.071
+     - 7.18
+     - 84.00 (100.0% read)
+     - 1581
+     - 133.0
+   * - sustained workload
+     - 19751.5 to 23838.5
+     - 92.33
+     - 18.49
+     - 11.78
+     - 6.64
+     - 0.077
+     - 6.46
+     - 73.84 (87.0% read)
+     - 1097
+     - 92.3
+   * - idle, no keys, ring quiet
+     - 12092.5 to 15090.5
+     - 7.05
+     - 1.45
+     - 0.93
+     - 0.44
+     - 0.087
+     - 1.09
+     - 5.60 (0.0% read)
+     - 84
+     - no lookups
+
+.. list-table:: Idle and gating targets
+   :header-rows: 1
+
+   * - target
+     - limit
+     - result
+   * - idle standard-cell power over the sustained workload's
+     - at most 15%
+     - 7.86% (1.454 of 18.490 mW)
+   * - flops behind clock gates
+     - at least 95%
+     - 96.65% (7062 of 7307)
+
+Database build/flow/results/asap7/acl_slice/engines7/6_final.odb with build/flow/results/asap7/acl_slice/engines7/6_final.spef, constraints constraints/func.sdc, TT Liberty.
+SRAMs count 6 mW for each cycle read and 0.4 mW for each cycle deselected, from the specification (estimate). Reads are the rising edges of each SRAM clock with ce_in high, over 14 SRAMs.
+The internal, switching and leakage columns add up to the standard cells, and the clock tree (buffers, inverters and clock gates on clock nets) is part of them.
+The VCD leaves the SRAMs' bus pins unannotated, so the switching of the rd_out nets is in neither column. Sign-off's power check counts it with the SRAMs, on top of their 6 mW.
+The kit's Liberty SRAM figures, left out of the totals: virus 39.46 mW, workload 34.62 mW, idle 1.80 mW.
+Die 84,131.56 um2, and energy per lookup at 1 G lookups/s times the bench's lookups per cycle.
