@@ -377,33 +377,40 @@ def sram_nets(netlist):
 
 
 # SRAM PINS IN THE DUMP
+# Reads a dump's header up to $enddefinitions and gives each variable of the
+# design's own scope as name: (code, width, (high, low) or None).
+def dump_variables(reader, vcd):
+    dut = SCOPE.split("/")
+    scopes = []
+    variables = {}
+    for line in reader:
+        words = line.split()
+        if not words:
+            continue
+        if words[0] == "$scope":
+            scopes.append(words[2])
+        elif words[0] == "$upscope":
+            scopes.pop()
+        elif words[0] == "$var" and scopes == dut:
+            bits = None
+            if words[5] != "$end":
+                match = re.match(r"^\[(\d+)(?::(\d+))?\]$", words[5])
+                if match is None:
+                    fail(f"unparsed line in {vcd}: {line.strip()}")
+                bits = (int(match.group(1)), int(match.group(2) or match.group(1)))
+            variables[words[4]] = (words[3], int(words[2]), bits)
+        elif words[0] == "$enddefinitions":
+            return variables
+    fail(f"{vcd} ends inside its header")
+
+
 # The values at the first time in the dump are its initial values, so only
 # changes after that time are counted. The level is kept as well, because a
 # stale enable can sit high without a single transition. A net that is not in
 # the dump maps to None.
 def transitions(vcd, references):
-    dut = SCOPE.split("/")
-    scopes = []
-    variables = {}
     with open(vcd) as reader:
-        for line in reader:
-            words = line.split()
-            if not words:
-                continue
-            if words[0] == "$scope":
-                scopes.append(words[2])
-            elif words[0] == "$upscope":
-                scopes.pop()
-            elif words[0] == "$var" and scopes == dut:
-                bits = None
-                if words[5] != "$end":
-                    match = re.match(r"^\[(\d+)(?::(\d+))?\]$", words[5])
-                    if match is None:
-                        fail(f"unparsed line in {vcd}: {line.strip()}")
-                    bits = (int(match.group(1)), int(match.group(2) or match.group(1)))
-                variables[words[4]] = (words[3], int(words[2]), bits)
-            elif words[0] == "$enddefinitions":
-                break
+        variables = dump_variables(reader, vcd)
 
         # bit of each net within its dump variable
         watched = {}

@@ -58,41 +58,20 @@ def power_groups(log):
 # Both change at the same time stamp in a simulation without delays, so the
 # enable is taken as it stood before that time stamp.
 def sram_reads(vcd, srams):
-    dut = idle.SCOPE.split("/")
-    scopes = []
-    variables = {}
     watched = {}
     with open(vcd) as reader:
-        for line in reader:
-            words = line.split()
-            if not words:
-                continue
-            if words[0] == "$scope":
-                scopes.append(words[2])
-            elif words[0] == "$upscope":
-                scopes.pop()
-            elif words[0] == "$var" and scopes == dut:
-                low = high = None
-                if words[5] != "$end":
-                    match = re.match(r"^\[(\d+)(?::(\d+))?\]$", words[5])
-                    if match is None:
-                        fail(f"unparsed line in {vcd}: {line.strip()}")
-                    high = int(match.group(1))
-                    low = int(match.group(2) or match.group(1))
-                variables[words[4]] = (words[3], int(words[2]), high, low)
-            elif words[0] == "$enddefinitions":
-                break
+        variables = idle.dump_variables(reader, vcd)
 
         for number, (instance, nets) in enumerate(srams):
             for pin in idle.SRAM_PINS:
                 net = nets[pin]
                 if not isinstance(net, tuple) or net[0] not in variables:
                     fail(f"{pin} of {instance} ({net}) is not in {vcd}")
-                code, width, high, low = variables[net[0]]
+                code, width, bits = variables[net[0]]
                 if net[1] is None and width == 1:
                     position = 0
-                elif net[1] is not None and high is not None and min(high, low) <= net[1] <= max(high, low):
-                    position = abs(high - net[1])
+                elif net[1] is not None and bits is not None and min(bits) <= net[1] <= max(bits):
+                    position = abs(bits[0] - net[1])
                 else:
                     fail(f"{pin} of {instance} ({net}) has no bit in {vcd}")
                 watched.setdefault(code, []).append((number, pin, position, width))

@@ -3,10 +3,8 @@ import pathlib
 import re
 import sys
 
-CORNERS = {
-    "slow": "SS, 0.63 V, 100 C",
-    "fast": "FF, 0.77 V, 0 C",
-}
+from model_checks import CORNERS
+
 
 INCLUDE = re.compile(r"^source \[file join \[file dirname \[info script\]\] (\S+\.sdc)\]$")
 HELPER = re.compile(r"^source /opt/signoff/sdc\.tcl$")
