@@ -3,23 +3,21 @@
 # with a sink over the limit gets a buffer beside each group of its sinks
 # (those within group_um of the group's first sink), which then drives that
 # group over a short wire.
+proc slow_clock_nets {limit_ps} {
+  set nets [dict create]
+  foreach pin [concat [get_pins -hierarchical */CLK] [get_pins -hierarchical */clk]] {
+    set slew [get_property $pin slew_max]
+    if {$slew ne "" && $slew > $limit_ps} {
+      dict set nets [get_full_name [get_nets -of_objects $pin]] 1
+    }
+  }
+  return [dict keys $nets]
+}
+
 proc split_slow_clock_nets {limit_ps group_um cell} {
   set block [ord::get_db_block]
-  set nets [dict create]
-  foreach pin [get_pins -hierarchical */CLK] {
-    set slew [get_property $pin slew_max]
-    if {$slew ne "" && $slew > $limit_ps} {
-      dict set nets [get_full_name [get_nets -of_objects $pin]] 1
-    }
-  }
-  foreach pin [get_pins -hierarchical */clk] {
-    set slew [get_property $pin slew_max]
-    if {$slew ne "" && $slew > $limit_ps} {
-      dict set nets [get_full_name [get_nets -of_objects $pin]] 1
-    }
-  }
   set added 0
-  foreach net_name [dict keys $nets] {
+  foreach net_name [slow_clock_nets $limit_ps] {
     set net [get_nets $net_name]
     # Loads with their places, in um.
     set loads {}

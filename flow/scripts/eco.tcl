@@ -30,6 +30,26 @@ proc report_state {label} {
 
 report_state "before repair"
 
+# NOTHING TO REPAIR
+# Any detailed routing passes over the whole block, which takes the better
+# part of an hour, so the ECO changes the database only where the extraction
+# breaks a sign-off limit: setup or hold below zero, a slew or capacitance
+# over its limit, or a clock pin over 60 ps at the slow corner. The margins
+# below apply only once there is something to repair.
+source [file join [file dirname [info script]] clock_sink_buffers.tcl]
+set misses [dict create \
+  setup [expr {[sta::worst_slack -max] < 0}] \
+  hold [expr {[sta::worst_slack -min] < 0}] \
+  slew [sta::max_slew_violation_count] \
+  capacitance [sta::max_capacitance_violation_count] \
+  clock_pin_slew [llength [slow_clock_nets 60.0]]]
+utl::info FLW 986 "ECO misses on the extracted database: $misses"
+if {[tcl::mathop::+ {*}[dict values $misses]] == 0} {
+  file copy -force $::env(RESULTS_DIR)/5_route_routed.odb $::env(RESULTS_DIR)/5_route.odb
+  utl::info FLW 984 "ECO found nothing to repair, 5_route.odb is the routed database."
+  exit
+}
+
 # What each instance is and where each net goes before the repair.
 set masters [dict create]
 foreach inst [$block getInsts] {
@@ -67,7 +87,6 @@ foreach inst [$block getInsts] {
 # corner. Clock sinks over 60 ps at the slow corner are the same as those over
 # sign-off's 60 ps at the typical corner on this block, since wire, not the
 # drivers, sets their slew.
-source [file join [file dirname [info script]] clock_sink_buffers.tcl]
 split_slow_clock_nets 60.0 12.0 BUFx8_ASAP7_75t_$::env(PRIMARY_VT_TAG)
 
 # REPAIR
@@ -89,15 +108,6 @@ foreach inst [$block getInsts] {
   }
 }
 utl::info FLW 980 "ECO cells new or resized: [llength $changed]"
-
-# NOTHING TO DO
-# Any detailed routing passes over the whole block, which takes the better
-# part of an hour, so a clean database is handed on as routing left it.
-if {[llength $changed] == 0} {
-  file copy -force $::env(RESULTS_DIR)/5_route_routed.odb $::env(RESULTS_DIR)/5_route.odb
-  utl::info FLW 984 "ECO found nothing to repair, 5_route.odb is the routed database."
-  exit
-}
 detailed_placement
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED"} {

@@ -8,14 +8,15 @@ set_global_routing_layer_adjustment M2 0.25
 set_global_routing_layer_adjustment M3-M7 0.15
 
 # CLOCK SINK SLEW
-# Three long ring_clk leaf nets broke sign-off's 60 ps clock pin slew at TT
-# and took seven buffers in the ECO. They get them here, before global routing.
-# On the sixth run's tree the placement estimate read those three at 72 to
-# 90 ps at the slow corner and every other clock net at 64 ps or less, so the
-# threshold is 65 ps.
+# Long clock leaf nets broke sign-off's 60 ps clock pin slew at TT and took
+# buffers in the ECO. They get them here, before global routing. On the sixth
+# run's tree the placement estimate read the three ring_clk nets that the ECO
+# split at 72 to 90 ps at the slow corner, and a read_clk leaf of engine 1,
+# which the seventh run's ECO split, at 63.5 ps; every other clock net read
+# 54 ps or less.
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 source [file join [file dirname [info script]] clock_sink_buffers.tcl]
-if {[split_slow_clock_nets 65.0 12.0 BUFx8_ASAP7_75t_$::env(PRIMARY_VT_TAG)] > 0} {
+if {[split_slow_clock_nets 60.0 12.0 BUFx8_ASAP7_75t_$::env(PRIMARY_VT_TAG)] > 0} {
   detailed_placement
 }
