@@ -58,7 +58,7 @@ $(STAMPS)/place.done: $(STAMPS)/floorplan.done $(STAMPS)/place.inputs
 # settings can change without a new synthesis.
 LAYOUT := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/layout.mk ENGINES=$(ENGINES)
 CTS_INPUTS := flow/layout.mk $(addprefix flow/scripts/,clock_tree.tcl post_cts.tcl sram_hold_buffers.tcl)
-ROUTE_INPUTS := $(addprefix flow/scripts/,pre_global_route.tcl post_global_route.tcl clock_sink_buffers.tcl)
+ROUTE_INPUTS := $(addprefix flow/scripts/,pre_global_route.tcl post_global_route.tcl grt_hold.tcl clock_sink_buffers.tcl)
 ECO_INPUTS := $(addprefix flow/scripts/,eco_extract.tcl eco.tcl clock_sink_buffers.tcl)
 FINISH_INPUTS := flow/scripts/mesh_rc.tcl
 
@@ -73,8 +73,12 @@ $(STAMPS)/cts.done: $(STAMPS)/place.done $(STAMPS)/cts.inputs
 # first pass; 32 GB at the peak with 8), so routing and the ECO take 14 of the
 # 15 cores.
 ROUTE_CORES := 14
+# The second hold repair after global routing runs in a session of its own on
+# the saved global route (flow/scripts/grt_hold.tcl).
 $(STAMPS)/route.done: $(STAMPS)/cts.done $(STAMPS)/route.inputs
-	$(LAYOUT) do-route NUM_CORES=$(ROUTE_CORES)
+	$(LAYOUT) do-5_1_grt
+	$(LAYOUT) run RUN_SCRIPT=$(CURDIR)/flow/scripts/grt_hold.tcl RUN_LOG_NAME_STEM=5_1_grt_hold
+	$(LAYOUT) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc NUM_CORES=$(ROUTE_CORES)
 	cp $(RESULTS)/5_route.odb $(RESULTS)/5_route_routed.odb
 	touch $@
 

@@ -16,7 +16,7 @@ export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 # sixth run's database the extraction took up to 25.6 ps off the hold slack
 # that the global-route estimate gave at FF (flow/scripts/parasitics_gap.tcl),
 # and 8 endpoints fell short at sign-off, so hold is repaired once more after
-# global routing with 25 ps (flow/scripts/post_global_route.tcl). The ECO on the
+# global routing with 25 ps (flow/scripts/grt_hold.tcl). The ECO on the
 # extracted database keeps 5 ps.
 export HOLD_SLACK_MARGIN = 15
 export GRT_HOLD_MARGIN = 25

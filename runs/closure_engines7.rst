@@ -141,7 +141,12 @@ Seventh run, from a clean checkout
    * - fill
      - 20 s
      - 1.1 GB
-{ECO_ROWS}
+   * - ECO extraction
+     - 5 min
+     -
+   * - ECO repair and routing of 40 nets, 14 threads
+     - over 40 min, unfinished at the stop
+     - 27.0 GB
 
 Global routing took 56 minutes, 46 of them in the second hold repair of post_global_route.tcl: inside the stage, with the global router's full state loaded, it placed 3,687 buffers at about 90 a minute, where the same repair in a session of its own on the saved database had placed them in 7 minutes.
 Tree and global route gave no overflow, setup +129.9 ps and hold +24.4 ps by the estimate, and 9,874 hold buffers in all (63 at SRAM wd_in pins, at most one a pin).
@@ -156,3 +161,17 @@ The first iteration used 4 h 19 min of CPU, as the sixth run's did with 6,169 ho
 Iteration 1 ran for about 25 minutes beside an unplanned sign-off run on the old database (started by a dry run of make, whose recipe line holds a recursive make), which slowed it.
 
 The ECO then found, on the extracted database, hold at +2.4 ps at worst and setup at +137.0 ps, and repaired one read_clk leaf net of engine 1 (4 buffers), 10 slew violations (13 buffers) and 6 hold endpoints (6 buffers): 23 cells, with 40 nets routed again.
+
+Its routing of 40 nets went over the whole block again: the first iteration took 18.5 minutes and left 847 violations, and the later ones were still running when the session ended.
+So the seventh run reached neither the final stage nor the sign-off command, and its wall time from the clean checkout was over 3 h 45 min at that point.
+
+None of the ECO's 23 cells mended a sign-off miss.
+Timed on the extracted database, setup and hold were met (+137.0 ps, +2.4 ps), no slew or capacitance was over its limit, and only the read_clk leaf net of engine 1 had a clock pin over 60 ps at SS; the rest came from the ECO's margins (10% on slew, 5 ps on hold).
+Three changes follow, for the next run:
+
+- eco.tcl first counts the misses of the extracted database against the sign-off limits (setup, hold, slew, capacitance, clock pins over 60 ps at SS) and hands the routed database on untouched when there are none; on this database it counts only that clock net.
+- The clock leaf nets are split ahead of global routing from 60 ps of the placement estimate, which takes that read_clk net (63.5 ps on the sixth run's tree) as well as the three ring_clk nets.
+
+- The second hold repair leaves the global-route stage for a session of its own on the saved global route (flow/scripts/grt_hold.tcl, between the flow's global route and detailed route). On the sixth run's global route it placed the same 3,687 buffers in 7 minutes, left hold at +23.1 ps and setup at +127.1 ps by the estimate, and every net with two pins or more kept a guide (47,347 of 47,353 nets guided, and the reloaded database reports its routes).
+
+With those, the next clean run should need about 15 min to placement, 20 min to global route, 1 h 35 min of detailed routing, 15 min for the extraction, the ECO's count and the final stage, and 45 min of sign-off, about 3 h in all.

@@ -179,7 +179,7 @@ Slacks are setup at SS in ps (ideal clocks before the tree), hold is the worst o
      - closure_engines7.rst
    * - seventh run, from a clean checkout
      - 05639a8
-     - ECO routing (tree, global route, detailed route and ECO repair done)
+     - ECO routing, unfinished at the stop (tree, global route, detailed route and ECO repair done)
      - +137.0 (ECO's extraction)
      - 0
      - +2.4 before the ECO's repair

@@ -9,7 +9,7 @@ The block is ASAP7, flat, hardened once and placed 16 times in the switch, with 
 ![Routed ENGINES = 7 slice: SRAM columns, routing on M5 to M7](runs/routed_engines7.png)
 
 The block has passed sign-off once: `make signoff` on the routed database of the sixth run and its ECO gave SIGNOFF PASS in both modes at SS, TT and FF, with 28 checks passed and every own check passing on the same database (runs/signoff_engines7.rst, full run on the ECO's database).
-That database was built in steps over several commits, so the closing requirement of one `make signoff` from a clean checkout is still open: the seventh run, from a clean checkout at 05639a8, had routed and was in its ECO when this status was written (runs/closure_engines7.rst).
+That database was built in steps over several commits, so one `make signoff` from a clean checkout is still to pass: the seventh run, from a clean checkout at 05639a8, routed and was in its ECO's routing when the session ended (runs/closure_engines7.rst).
 
 ## Targets and results
 
@@ -46,15 +46,15 @@ Closed:
 - RTL (rtl/) and the self-checking testbench (tb/): all nine runs pass, on the RTL and on the synthesized and final netlists.
 - Every stage to GDS at ENGINES = 7, with the ECO stage for what the extraction finds.
 - SIGNOFF PASS in both modes at SS, TT and FF on the ECO's database of the sixth run, with every own check passing on it: floorplan and scan rules, scan shift through all eight chains with no SRAM enabled, the four-state X check, gated flops, SLVT share, idle power with no SRAM clock or ce_in moving, port-register skew, and setup and hold one corner a session.
-- The hold gap between the flow's estimate and the extraction, measured (flow/scripts/parasitics_gap.tcl, runs/closure_engines7.rst) and closed by a second hold repair after global routing at 25 ps; the ECO on the seventh run found 6 hold endpoints, against 589 in the sixth.
+- The hold gap between the flow's estimate and the extraction, measured (flow/scripts/parasitics_gap.tcl, runs/closure_engines7.rst) and closed by a second hold repair after global routing at 25 ps: on the seventh run's extracted database no endpoint was below zero (+2.4 ps at worst), against 8 on the sixth run's.
 - The ECO's loss of 63 ps of setup, traced to HB4xp67 delay cells that its session was free to use; it now reads the dont-use list.
 - The row-engine mutant that survived the mutants draw, now planted as a fault that the idle SRAM check catches (signoff/acl_slice.toml, FAULTS).
 - The IR bar: the block is the design's only level and takes the whole 3% at 1.25 times the virus power (doc/integration.rst).
 - Hand-off scripts: views and their check against the flat block, IR maps at 1.25 times the load, the power table and the virus activity (make views, check-views, ir-report, power-report, virus-activity).
 
 Open:
-- One make signoff from a clean checkout with SIGNOFF PASS. The seventh run (from a clean checkout at 05639a8) routed in 1 h 46 min on 14 threads against 2 h 21 min before, and its ECO touched 23 cells, but it had not reached the sign-off command when this status was written (runs/closure_engines7.rst).
-- Wall time of make signoff: the seventh run's global-route stage took 56 minutes, 46 of them in the second hold repair inside the stage, which took 7 minutes in a session of its own; moving it there is the next step towards the 4.5-hour aim.
+- One make signoff from a clean checkout with SIGNOFF PASS. The seventh run (from a clean checkout at 05639a8) routed in 1 h 46 min on 14 threads against 2 h 21 min before, and its ECO touched 23 cells, but the ECO's routing over the whole block was still running when the session ended, so it reached neither the final stage nor the sign-off command (runs/closure_engines7.rst).
+- Wall time of make signoff within 4.5 hours. The seventh run spent 46 minutes in the second hold repair inside the global-route stage (7 minutes in a session of its own) and over 40 minutes routing an ECO that mended no sign-off miss. The hold repair now runs in a session of its own (flow/scripts/grt_hold.tcl: 7 minutes on the sixth run's global route, with every net keeping its guide), the ECO changes the database only where the extraction breaks a limit, and the clock leaves it split are split before global routing. These three changes have not yet run in a clean make signoff.
 - Release 1.0: the views in views/ come from the ECO database of the sixth run, and sign-off's rebuilt entries, the record against a clean run and `signoff run --release` follow the seventh run.
 - The Liberty models hold only the late clock-to-output, so hold at a receiver of the slice's outputs is optimistic at the chip level (doc/integration.rst, Hand-off views).
 - The power figures of our own scripts miss the activity of the SRAM rd_out pins and of the read-data registers' D pins, which OpenSTA's VCD reader leaves out while reporting every pin annotated; sign-off's power check counts them.
