@@ -211,7 +211,7 @@ Verdict::
    * - routing, DRC, LVS
      - 0 violations, opens or shorts; DRC pass on 175 of 875 windows (136,103 markers in the 15 rules that stock blocks break too); LVS pass
    * - mutants
-     - 29 of 30 and 20 of 20; the survivor is the row-engine mutant, now also planted as a fault for the idle check
+     - 29 of 30 and 20 of 20; the survivor is the row-engine mutant, now also planted as a fault for the idle check (``signoff run --only faults`` at 95324ad on the same database: pass in 794 s, the idle check passing on the clean copy and failing on the patched one with IDLE SRAM CHECK FAIL)
    * - coverage, bench, gate simulation, equivalence
      - pass
 

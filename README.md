@@ -48,7 +48,7 @@ Closed:
 - SIGNOFF PASS in both modes at SS, TT and FF on the ECO's database of the sixth run, with every own check passing on it: floorplan and scan rules, scan shift through all eight chains with no SRAM enabled, the four-state X check, gated flops, SLVT share, idle power with no SRAM clock or ce_in moving, port-register skew, and setup and hold one corner a session.
 - The hold gap between the flow's estimate and the extraction, measured (flow/scripts/parasitics_gap.tcl, runs/closure_engines7.rst) and closed by a second hold repair after global routing at 25 ps: on the seventh run's extracted database no endpoint was below zero (+2.4 ps at worst), against 8 on the sixth run's.
 - The ECO's loss of 63 ps of setup, traced to HB4xp67 delay cells that its session was free to use; it now reads the dont-use list.
-- The row-engine mutant that survived the mutants draw, now planted as a fault that the idle SRAM check catches (signoff/acl_slice.toml, FAULTS).
+- The row-engine mutant that survived the mutants draw, now planted as a fault that the idle SRAM check catches (signoff/acl_slice.toml, FAULTS): `signoff run --only faults` passes (13 minutes), with the check passing on the clean copy and failing on the patched one.
 - The IR bar: the block is the design's only level and takes the whole 3% at 1.25 times the virus power (doc/integration.rst).
 - Hand-off scripts: views and their check against the flat block, IR maps at 1.25 times the load, the power table and the virus activity (make views, check-views, ir-report, power-report, virus-activity).
 
