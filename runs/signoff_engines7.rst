@@ -219,6 +219,8 @@ The own checks passed on the same database: floorplan and scan rules, scan shift
 The one-corner sessions read SS setup +60.5 ps and hold +28.9 ps, FF setup +295.9 ps and hold +8.0 ps.
 runs/signoff.csv holds this run's figures.
 
+The routed layout after the ECO is runs/routed_eco_engines7.png (flow/scripts/save_image.tcl on the same 6_final.odb).
+
 This is the first SIGNOFF PASS, but it does not come from one make signoff from a clean checkout: the database was built in several steps with the flow settings of 71fd7ab and the ECO scripts of 63cb049.
 
 IR drop at 1.25 times the virus load

@@ -6,7 +6,7 @@ Each probed engine masks and hashes the key to one of 256 buckets, reads the buc
 Rules, masks and the front table are written and read over a 32-bit register ring on its own 100 MHz clock.
 The block is ASAP7, flat, hardened once and placed 16 times in the switch, with ENGINES = 7 (14 SRAMs).
 
-![Routed ENGINES = 7 slice: SRAM columns, routing on M5 to M7](runs/routed_engines7.png)
+![Routed ENGINES = 7 slice after the ECO: SRAM columns, routing on M5 to M7](runs/routed_eco_engines7.png)
 
 The block has passed sign-off once: `make signoff` on the routed database of the sixth run and its ECO gave SIGNOFF PASS in both modes at SS, TT and FF, with 28 checks passed and every own check passing on the same database (runs/signoff_engines7.rst, full run on the ECO's database).
 That database was built in steps over several commits, so one `make signoff` from a clean checkout is still to pass: the seventh run, from a clean checkout at 05639a8, routed and was in its ECO's routing when the session ended (runs/closure_engines7.rst).
