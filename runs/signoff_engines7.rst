@@ -219,6 +219,27 @@ The own checks passed on the same database: floorplan and scan rules, scan shift
 The one-corner sessions read SS setup +60.5 ps and hold +28.9 ps, FF setup +295.9 ps and hold +8.0 ps.
 runs/signoff.csv holds this run's figures.
 
+Worst paths
+~~~~~~~~~~~
+
+From the same run's reports (timing/func/SS/setup.rpt and timing/func/FF/hold.rpt), the data part of the worst setup path at SS and of the worst hold path at FF, in ns::
+
+    setup, SS: key_tuple[4] (input port clocked by core_clk) -> u_key_stage.g_hash[0].u_hash.key[4]
+         1    9.7409    0.0826    0.0418    0.9937 ^ key_tuple[4] (in)
+         1   13.1376    0.3112    0.2367    1.2303 ^ hold24753/Y (HB4xp67_ASAP7_75t_R)
+         1    0.6036    0.0204    0.0635    1.2939 ^ input72/Y (BUFx2_ASAP7_75t_L)
+                        0.0204    0.0000    1.2939 ^ u_key_stage.g_hash[0].u_hash.key[4]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)
+                                            0.0684   slack (MET)
+
+    hold, FF: g_engine[0].u_engine.key[53] -> u_key_stage.key_s2[53]/SI
+         4    9.4197    0.0538    0.0490    0.2980 v g_engine[0].u_engine.key[53]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
+                        0.0538    0.0005    0.2985 v u_key_stage.key_s2[53]$_DFF_P_/SI (SDFHx1_ASAP7_75t_L)
+                                  0.0045    0.2905   library hold time
+                                            0.0080   slack (MET)
+
+The setup path is the HB4xp67 delay cell that the ECO put behind the key port, which the ECO's dont-use list now bars.
+The hold path is a scan-chain hop, a direct wire from one flop's QN to the next one's SI, whose hold check sign-off times in func mode too.
+
 The routed layout after the ECO is runs/routed_eco_engines7.png (flow/scripts/save_image.tcl on the same 6_final.odb).
 
 This is the first SIGNOFF PASS, but it does not come from one make signoff from a clean checkout: the database was built in several steps with the flow settings of 71fd7ab and the ECO scripts of 63cb049.
