@@ -145,7 +145,7 @@ Seventh run, from a clean checkout
      - 5 min
      -
    * - ECO repair and routing of 40 nets, 14 threads
-     - over 40 min, unfinished at the stop
+     - over 75 min, unfinished at the stop
      - 27.0 GB
 
 Global routing took 56 minutes, 46 of them in the second hold repair of post_global_route.tcl: inside the stage, with the global router's full state loaded, it placed 3,687 buffers at about 90 a minute, where the same repair in a session of its own on the saved database had placed them in 7 minutes.
@@ -162,7 +162,7 @@ Iteration 1 ran for about 25 minutes beside an unplanned sign-off run on the old
 
 The ECO then found, on the extracted database, hold at +2.4 ps at worst and setup at +137.0 ps, and repaired one read_clk leaf net of engine 1 (4 buffers), 10 slew violations (13 buffers) and 6 hold endpoints (6 buffers): 23 cells, with 40 nets routed again.
 
-Its routing of 40 nets went over the whole block again: the first iteration took 18.5 minutes and left 847 violations, and the later ones were still running when the session ended.
+Its routing of 40 nets went over the whole block again: the first iteration took 18.5 minutes and left 847 violations, the second 20 minutes and 534, and the third was still running after 30 minutes when the session ended.
 So the seventh run reached neither the final stage nor the sign-off command, and its wall time from the clean checkout was over 3 h 45 min at that point.
 
 None of the ECO's 23 cells mended a sign-off miss.

@@ -54,7 +54,7 @@ Closed:
 
 Open:
 - One make signoff from a clean checkout with SIGNOFF PASS. The seventh run (from a clean checkout at 05639a8) routed in 1 h 46 min on 14 threads against 2 h 21 min before, and its ECO touched 23 cells, but the ECO's routing over the whole block was still running when the session ended, so it reached neither the final stage nor the sign-off command (runs/closure_engines7.rst).
-- Wall time of make signoff within 4.5 hours. The seventh run spent 46 minutes in the second hold repair inside the global-route stage (7 minutes in a session of its own) and over 40 minutes routing an ECO that mended no sign-off miss. The hold repair now runs in a session of its own (flow/scripts/grt_hold.tcl: 7 minutes on the sixth run's global route, with every net keeping its guide), the ECO changes the database only where the extraction breaks a limit, and the clock leaves it split are split before global routing. These three changes have not yet run in a clean make signoff.
+- Wall time of make signoff within 4.5 hours. The seventh run spent 46 minutes in the second hold repair inside the global-route stage (7 minutes in a session of its own) and over 75 minutes routing an ECO that mended no sign-off miss. The hold repair now runs in a session of its own (flow/scripts/grt_hold.tcl: 7 minutes on the sixth run's global route, with every net keeping its guide), the ECO changes the database only where the extraction breaks a limit, and the clock leaves it split are split before global routing. These three changes have not yet run in a clean make signoff.
 - Release 1.0: the views in views/ come from the ECO database of the sixth run; sign-off's rebuilt entries, views from the clean run's database, its record and `signoff run --release` follow a clean run that passes.
 - The Liberty models hold only the late clock-to-output, so hold at a receiver of the slice's outputs is optimistic at the chip level (doc/integration.rst, Hand-off views).
 - The power figures of our own scripts miss the activity of the SRAM rd_out pins and of the read-data registers' D pins, which OpenSTA's VCD reader leaves out while reporting every pin annotated; sign-off's power check counts them.
