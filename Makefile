@@ -58,8 +58,8 @@ $(STAMPS)/place.done: $(STAMPS)/floorplan.done $(STAMPS)/place.inputs
 # settings can change without a new synthesis.
 LAYOUT := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/layout.mk ENGINES=$(ENGINES)
 CTS_INPUTS := flow/layout.mk $(addprefix flow/scripts/,clock_tree.tcl post_cts.tcl sram_hold_buffers.tcl)
-ROUTE_INPUTS := $(addprefix flow/scripts/,pre_global_route.tcl post_global_route.tcl grt_hold.tcl clock_sink_buffers.tcl)
-ECO_INPUTS := $(addprefix flow/scripts/,eco_extract.tcl eco.tcl clock_sink_buffers.tcl)
+ROUTE_INPUTS := $(addprefix flow/scripts/,pre_global_route.tcl post_global_route.tcl grt_hold.tcl clock_sink_buffers.tcl dpl_window.tcl)
+ECO_INPUTS := $(addprefix flow/scripts/,eco_extract.tcl eco.tcl clock_sink_buffers.tcl dpl_window.tcl)
 FINISH_INPUTS := flow/scripts/mesh_rc.tcl
 
 $(STAMPS)/cts.done: $(STAMPS)/place.done $(STAMPS)/cts.inputs

@@ -37,6 +37,7 @@ report_state "before repair"
 # over its limit, or a clock pin over 60 ps at the slow corner. The margins
 # below apply only once there is something to repair.
 source [file join [file dirname [info script]] clock_sink_buffers.tcl]
+source [file join [file dirname [info script]] dpl_window.tcl]
 set misses [dict create \
   setup [expr {[sta::worst_slack -max] < 0}] \
   hold [expr {[sta::worst_slack -min] < 0}] \

@@ -17,6 +17,7 @@ set_global_routing_layer_adjustment M3-M7 0.15
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 source [file join [file dirname [info script]] clock_sink_buffers.tcl]
+source [file join [file dirname [info script]] dpl_window.tcl]
 if {[split_slow_clock_nets 60.0 12.0 BUFx8_ASAP7_75t_$::env(PRIMARY_VT_TAG)] > 0} {
   detailed_placement
 }
