@@ -10,7 +10,7 @@ RTL := $(sort $(wildcard rtl/*.sv))
 FLOW_SCRIPTS := $(sort $(wildcard flow/scripts/*.tcl))
 SDC := $(sort $(wildcard constraints/*.sdc))
 
-.PHONY: all test cases model-test bench function synth floorplan place place-timing floorplan-image place-image early ir-estimate clean FORCE
+.PHONY: all test cases model-test bench function synth floorplan place place-timing floorplan-image place-image routed-image early ir-estimate clean FORCE
 .PHONY: density-report cts route eco finish corner-timing check-port-skew check-port-skew-fault views signoff check-idle-power-final
 .PHONY: checks check-faults check-floorplan check-floorplan-fault check-scan check-scan-fault check-xprop check-xprop-fault
 .PHONY: check-gating check-gating-fault check-vt check-vt-fault check-idle-power check-idle-power-fault check-idle-sram-fault
@@ -144,6 +144,12 @@ check-port-skew-fault:
 	! STAGE=$(STAGE) WINDOW_PS=1 $(LAYOUT) run RUN_SCRIPT=$(CURDIR)/scripts/check_port_skew.tcl \
 	  CORNERS=slow RUN_LOG_NAME_STEM=$(STAGE)_port_skew_fault
 	grep -q "^PORT SKEW CHECK FAIL" build/flow/logs/asap7/acl_slice/engines$(ENGINES)/$(STAGE)_port_skew_fault.log
+
+# The routed layout of the final database, after the ECO, for the README and
+# the run records.
+routed-image: $(FINISHED)
+	ODB=$(CURDIR)/$(RESULTS)/6_final.odb IMAGE_WIDTH=640 IMAGE=$(CURDIR)/runs/routed_engines$(ENGINES).png \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/save_image.tcl RUN_LOG_NAME_STEM=routed_image
 
 place-image: $(PLACED)
 	QT_QPA_PLATFORM=offscreen ODB=$(RESULTS)/3_place.odb IMAGE=$(CURDIR)/runs/place_engines$(ENGINES).png \
@@ -319,8 +325,9 @@ check-views-fault:
 # the own checks on the routed database, the timing and skew reports one
 # corner a session (the skew against the review's 5% window), and the hand-off
 # views with their check and the power table; the IR report follows the
-# sign-off command. Each part runs even when another fails; the target fails if
-# any did.
+# sign-off command. The views are written first, since sign-off's rebuilt
+# check holds the committed views to them; the own checks run meanwhile.
+# Each part runs even when another fails; the target fails if any did.
 # SIGNOFF PASS alone signs the block off.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves
 # the main figures.
@@ -328,11 +335,14 @@ SIGNOFF_OUT := build/signoff/full
 SIGNOFF_FLAGS ?=
 signoff: $(FINISHED)
 	mkdir -p build/signoff
-	rm -f $(SIGNOFF_OUT).status
-	( signoff run $(CONFIG) -j 8 --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) > $(SIGNOFF_OUT).log 2>&1; \
-	  echo $$? > $(SIGNOFF_OUT).status ) & \
-	( $(MAKE) --no-print-directory views check-views power-report > build/signoff/handoff.log 2>&1; \
-	  echo $$? > build/signoff/handoff.status ) & \
+	rm -f $(SIGNOFF_OUT).status build/signoff/views.status build/signoff/handoff.status
+	( $(MAKE) --no-print-directory views > build/signoff/views.log 2>&1; \
+	  echo $$? > build/signoff/views.status; \
+	  ( signoff run $(CONFIG) -j 8 --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) > $(SIGNOFF_OUT).log 2>&1; \
+	    echo $$? > $(SIGNOFF_OUT).status ) & \
+	  ( $(MAKE) --no-print-directory check-views power-report > build/signoff/handoff.log 2>&1; \
+	    echo $$? > build/signoff/handoff.status ) & \
+	  wait ) & \
 	status=0; \
 	$(MAKE) --no-print-directory -k CHECK_STAGE=6_final STAGE=6_final WINDOW_PS=50 \
 	  check-floorplan check-scan check-xprop check-gating check-vt check-idle-power-final \
@@ -340,6 +350,8 @@ signoff: $(FINISHED)
 	wait; \
 	tail -n 1 $(SIGNOFF_OUT).log; \
 	test "$$(cat $(SIGNOFF_OUT).status)" = 0 || status=1; \
+	grep -h "VIEWS" build/signoff/views.log; \
+	test "$$(cat build/signoff/views.status)" = 0 || status=1; \
 	grep -h "CHECK\|VIEWS" build/signoff/handoff.log; \
 	test "$$(cat build/signoff/handoff.status)" = 0 || status=1; \
 	$(MAKE) --no-print-directory ir-report || status=1; \
