@@ -38,17 +38,79 @@ report_state "before repair"
 # below apply only once there is something to repair.
 source [file join [file dirname [info script]] clock_sink_buffers.tcl]
 source [file join [file dirname [info script]] dpl_window.tcl]
-set misses [dict create \
-  setup [expr {[sta::worst_slack -max] < 0}] \
-  hold [expr {[sta::worst_slack -min] < 0}] \
-  slew [sta::max_slew_violation_count] \
-  capacitance [sta::max_capacitance_violation_count] \
-  clock_pin_slew [llength [slow_clock_nets 60.0]]]
+proc eco_misses {} {
+  return [dict create \
+    setup [expr {[sta::worst_slack -max] < 0}] \
+    hold [expr {[sta::worst_slack -min] < 0}] \
+    slew [sta::max_slew_violation_count] \
+    capacitance [sta::max_capacitance_violation_count] \
+    clock_pin_slew [llength [slow_clock_nets 60.0]]]
+}
+
+set misses [eco_misses]
 utl::info FLW 986 "ECO misses on the extracted database: $misses"
 if {[tcl::mathop::+ {*}[dict values $misses]] == 0} {
   file copy -force $::env(RESULTS_DIR)/5_route_routed.odb $::env(RESULTS_DIR)/5_route.odb
   utl::info FLW 984 "ECO found nothing to repair, 5_route.odb is the routed database."
   exit
+}
+
+# SLEW MISSES BY THRESHOLD VOLTAGE
+# The ninth run's extraction put two data pins 1 and 2 ps over the 320 ps
+# limit, and the repair below then took 12 cells whose routing over the whole
+# block had not converged after an hour. A driver's SLVT flavour has the same
+# layout, so swapping it mends a small slew miss with the routing as it
+# stands. The misses are counted again afterwards, and any that remain go to
+# the full repair.
+proc slew_violator_pins {} {
+  set pins {}
+  with_output_to_variable report {report_check_types -max_slew -violators}
+  foreach line [split $report "\n"] {
+    if {[regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+if {[dict get $misses slew] > 0 && [dict get $misses slew] <= 20
+    && [tcl::mathop::+ {*}[dict values $misses]] == [dict get $misses slew]} {
+  set swapped {}
+  foreach pin_name [slew_violator_pins] {
+    set net [get_nets -of_objects [get_pins $pin_name]]
+    set driver [get_pins -of_objects $net -filter "direction==output"]
+    if {[llength $driver] != 1} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+    set master_name [[$inst getMaster] getName]
+    if {![regsub {_75t_(R|L)$} $master_name {_75t_SL} slvt_name]} {
+      continue
+    }
+    set barred 0
+    foreach pattern $::env(DONT_USE_CELLS) {
+      if {[string match $pattern $slvt_name]} {
+        set barred 1
+      }
+    }
+    set slvt [[ord::get_db] findMaster $slvt_name]
+    if {$barred || $slvt eq "NULL" || [dict exists $swapped [$inst getName]]} {
+      continue
+    }
+    $inst swapMaster $slvt
+    dict set swapped [$inst getName] "$master_name $slvt_name for $pin_name"
+  }
+  dict for {name change} $swapped {
+    utl::info FLW 979 "ECO swapped $name: $change"
+  }
+  set misses [eco_misses]
+  utl::info FLW 978 "ECO misses after [dict size $swapped] threshold voltage swaps: $misses"
+  report_state "after the swaps"
+  if {[dict size $swapped] > 0 && [tcl::mathop::+ {*}[dict values $misses]] == 0} {
+    orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+    utl::info FLW 977 "ECO mended the misses by threshold voltage alone, with the routing as it stands."
+    exit
+  }
 }
 
 # What each instance is and where each net goes before the repair.
