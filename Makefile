@@ -327,6 +327,10 @@ check-views-fault:
 # views with their check and the power table; the IR report follows the
 # sign-off command. The views are written first, since sign-off's rebuilt
 # check holds the committed views to them; the own checks run meanwhile.
+# The stages are brought up to date once, ahead of the recipe, and the makes
+# inside it run with NO_REBUILD=1: when they stamped the stages' inputs side
+# by side, one make's stamp went from under the other's, and five own checks
+# of the run at 62512c9 were not made.
 # Each part runs even when another fails; the target fails if any did.
 # SIGNOFF PASS alone signs the block off.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves
@@ -336,15 +340,15 @@ SIGNOFF_FLAGS ?=
 signoff: $(FINISHED)
 	mkdir -p build/signoff
 	rm -f $(SIGNOFF_OUT).status build/signoff/views.status build/signoff/handoff.status
-	( $(MAKE) --no-print-directory views > build/signoff/views.log 2>&1; \
+	( $(MAKE) --no-print-directory NO_REBUILD=1 views > build/signoff/views.log 2>&1; \
 	  echo $$? > build/signoff/views.status; \
 	  ( signoff run $(CONFIG) -j 8 --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) > $(SIGNOFF_OUT).log 2>&1; \
 	    echo $$? > $(SIGNOFF_OUT).status ) & \
-	  ( $(MAKE) --no-print-directory check-views power-report > build/signoff/handoff.log 2>&1; \
+	  ( $(MAKE) --no-print-directory NO_REBUILD=1 check-views power-report > build/signoff/handoff.log 2>&1; \
 	    echo $$? > build/signoff/handoff.status ) & \
 	  wait ) & \
 	status=0; \
-	$(MAKE) --no-print-directory -k CHECK_STAGE=6_final STAGE=6_final WINDOW_PS=50 \
+	$(MAKE) --no-print-directory -k NO_REBUILD=1 CHECK_STAGE=6_final STAGE=6_final WINDOW_PS=50 \
 	  check-floorplan check-scan check-xprop check-gating check-vt check-idle-power-final \
 	  corner-timing check-port-skew || status=1; \
 	wait; \
@@ -354,7 +358,7 @@ signoff: $(FINISHED)
 	test "$$(cat build/signoff/views.status)" = 0 || status=1; \
 	grep -h "CHECK\|VIEWS" build/signoff/handoff.log; \
 	test "$$(cat build/signoff/handoff.status)" = 0 || status=1; \
-	$(MAKE) --no-print-directory ir-report || status=1; \
+	$(MAKE) --no-print-directory NO_REBUILD=1 ir-report || status=1; \
 	exit $$status
 
 # HAND-OFF REPORTS

@@ -187,3 +187,23 @@ Slacks are setup at SS in ps (ideal clocks before the tree), hold is the worst o
      - 0 after detailed routing
      - 55%
      - closure_engines7.rst
+   * - eighth run, from a clean checkout
+     - 7242f3a
+     - global route: DPL-0036, one repair buffer beyond the placer's window
+     -
+     -
+     -
+     -
+     -
+     -
+     - closure_clean.rst
+   * - ninth run, from a clean checkout
+     - 9b68829
+     - ECO routing: DRT-1231 after 1 h (detailed route done, 0 violations)
+     - +141.0 (ECO's extraction)
+     - 0
+     - +3.8 (ECO's extraction)
+     - 0
+     - 0 after detailed routing
+     - 55%
+     - closure_clean.rst

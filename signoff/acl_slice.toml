@@ -110,3 +110,14 @@ patch = "tests/cases/row_engine_idle.patch"
 build = "make synth"
 command = "make check-idle-power"
 says = "IDLE SRAM CHECK FAIL"
+
+# VIEWS
+# The abstract and the timing models in views/ are written by make views from
+# the final database.
+[[rebuilt]]
+committed = "views/acl_slice.lef"
+built = "build/views/engines$engines/acl_slice.lef"
+
+[[rebuilt]]
+committed = "views/acl_slice_*.lib"
+built = "build/views/engines$engines/acl_slice_*.lib"
