@@ -7,7 +7,7 @@ The hardened block has ENGINES = 7, with 14 fakeram7_256x256 macros.
 Ports, registers, the ring protocol and the effect of each reset are specified in *ACL slice interface*.
 These notes add what placing, wiring, clocking and supplying the copies needs.
 
-Unless a row says otherwise, the figures come from the full sign-off run on the ECO database of the sixth run (flow of commit 71fd7ab, ECO scripts of commit 63cb049).
+Unless a row says otherwise, the figures come from the full sign-off run of make signoff at commit 62512c9 on the build of the ninth run (stages to routing from a clean checkout at 9b68829).
 In that run the sign-off command and our own checks read the same routed database.
 Figures that rest on the SRAM model are estimates (see `What was not checked`_).
 
@@ -231,24 +231,24 @@ The port budgets count from the mean arrival of each clock at the slice's regist
      - TT
      - FF
    * - core_clk, mean arrival after the pin
-     - 469.9 ps
-     - 341.3 ps
-     - 269.9 ps
+     - 466.4 ps
+     - 338.8 ps
+     - 267.9 ps
    * - core_clk port registers, furthest from the mean (at most 50 ps)
-     - 38.6 ps
-     - 29.5 ps
-     - 24.0 ps
+     - 39.4 ps
+     - 30.4 ps
+     - 25.0 ps
    * - ring_clk, mean arrival after the pin
      - 297.7 ps
-     - 221.6 ps
-     - 178.7 ps
+     - 221.5 ps
+     - 178.6 ps
    * - ring_clk port registers, furthest from the mean (at most 500 ps)
-     - 30.4 ps
-     - 22.7 ps
-     - 18.0 ps
+     - 29.7 ps
+     - 22.6 ps
+     - 18.1 ps
 
 Sign-off drives every input, the clocks included, from a BUFx2_ASAP7_75t_R.
-That gives core_clk a transition of 72 to 76 ps at its pin at SS, 47 to 50 ps at TT and 33 to 35 ps at FF, and ring_clk 36 to 40 ps at SS and 18 to 20 ps at FF.
+That gives core_clk a transition of 68 to 73 ps at its pin at SS, 45 to 47 ps at TT and 32 to 34 ps at FF, and ring_clk 38 to 42 ps at SS and 19 to 20 ps at FF.
 These are the clock input slews at which the slack and arrival figures above were measured, and the chip's clock drivers must be no slower.
 The timing views are written without port drivers, so they take an ideal edge at every pin, and the chip's own driver and wire come on top in its timing.
 
@@ -326,8 +326,9 @@ With a minimum of 0 the chip must hold each input until the mean clock arrival a
 The reset ports have no budget and are bounded to 1 ns inside the block (see `Resets`_).
 
 The key budget is the parser's clock-to-output and wire, since the parser sits next to the slice.
-It binds the block, because the worst setup path of the whole block starts at key_tuple[4], with 68.4 ps of slack at SS.
-The outputs have more room, with a worst output setup slack of 274.0 ps at SS (result_priority[5]) and a worst output hold slack of 74.4 ps at FF (key_ready).
+Of all the ports the key inputs have the least setup slack, with 221.4 ps at SS from key_tuple[26].
+The worst setup path of the whole block is internal, from opcode[0] to a clock gate enable in the key stage, with 141.0 ps at SS.
+The outputs have more room, with a worst output setup slack of 276.4 ps at SS (result_priority[5]) and a worst output hold slack of 83.1 ps at FF in the functional mode (key_ready).
 
 Hold margin inside the block
 ----------------------------
@@ -343,18 +344,18 @@ Its hold slack in the functional mode is:
      - hold slack
      - worst path
    * - SS
-     - 28.9 ps
-     - u_key_stage.g_hash[0].u_hash.key[14] to u_key_stage.key_s1[14]
+     - 33.0 ps
+     - key_profile[5] (input port) to u_key_stage.profile_s0[5]
    * - TT
-     - 20.9 ps
-     - g_engine[0].u_engine.key[53] to the scan input of u_key_stage.key_s2[53]
+     - 15.3 ps
+     - the same path as at SS
    * - FF
-     - 8.0 ps
-     - the same path as at TT
+     - 3.5 ps
+     - g_engine[6].u_engine.bucket_s2[2] to the scan input of g_engine[6].u_engine.bucket_s3[2]
 
 The shift mode has the same worst paths and figures.
-The block therefore leaves 8.0 ps of hold inside it, measured at FF on a register-to-register path.
-The sign-off tool's closing notes report hold inside a block 4 to 6 ps worse in flat timing with several copies than in the block alone, which leaves at least 2 ps here.
+The block therefore leaves 3.5 ps of hold inside it, measured at FF on a register-to-register path.
+The sign-off tool's closing notes report hold inside a block 4 to 6 ps worse in flat timing with several copies than in the block alone, so this margin may not cover the loss.
 Sign-off judges no flat timing across copies, so the chip's own flat run with all 16 copies (each copy's SPEF read with read_spef -path) is the check.
 
 Ring
@@ -458,25 +459,25 @@ Sign-off feeds each rail at its bump pins, so the resistance of the bumps and th
      - total
      - source
    * - virus
-     - 49.9 mW
+     - 51.1 mW
      - 89.8 mW
-     - 139.7 mW
+     - 141.0 mW
      - sign-off power, 13,271.5 to 17,358.5 ns of the virus run
    * - sustained workload
-     - 18.49 mW
+     - 18.72 mW
      - 34.62 mW
-     - 53.11 mW
+     - 53.34 mW
      - our idle-power check, 19,751.5 to 23,838.5 ns of the workload run
    * - idle
-     - 1.454 mW
+     - 1.453 mW
      - 1.805 mW
-     - 3.258 mW
+     - 3.257 mW
      - our idle-power check, 12,092.5 to 15,090.5 ns of the idle run
 
 The virus SRAM figure is each macro's Liberty power plus 3.18 mW, which brings an SRAM read every cycle to the specification's 6 mW.
 The workload and idle SRAM figures are the Liberty power alone, and the specification's count of 0.4 mW for a deselected SRAM would put idle at 5.6 mW for the 14 macros.
-Idle standard-cell power is 7.86% of the sustained workload's, against the limit of 15%.
-At the virus power a copy draws about 200 mA on each rail, 16.6 mA per bump pin on average, and the 16 copies draw 2.24 W (estimate).
+Idle standard-cell power is 7.76% of the sustained workload's, against the limit of 15%.
+At the virus power a copy draws about 200 mA on each rail, 16.8 mA per bump pin on average, and the 16 copies draw 2.26 W (estimate).
 
 .. list-table:: Static IR drop, fed at the bump pins
    :header-rows: 1
@@ -487,12 +488,12 @@ At the virus power a copy draws about 200 mA on each rail, 16.6 mA per bump pin 
      - at 1.25 times (linear)
      - worst node
    * - VDD
-     - 9.61 mV, 1.37%
-     - 12.0 mV, 1.72%
-     - clkload350 at (219.9, 176.3) um
+     - 10.1 mV, 1.44%
+     - 12.6 mV, 1.80%
+     - g_engine[4].u_engine.read_data_a[116] at (220.2, 176.3) um
    * - VSS
-     - 9.26 mV, 1.32%
-     - 11.6 mV, 1.65%
+     - 9.43 mV, 1.35%
+     - 11.8 mV, 1.68%
      - g_engine[4].u_engine.read_data_b[187] at (220.2, 58.9) um
 
 The limits are 2.4% at the virus power and 3% at 1.25 times it.
@@ -531,11 +532,11 @@ A session with both corners loaded would give the fast model the slow clock-to-o
      - the constraints of each mode (func, shift) and corner, with the port budgets as plain delays against the clock ports
 
 The Liberty views are written without the driving cell on the ports, because the model writer adds the clock port's driver to every arc and would make hold at the chip level look better than flat timing.
-The model writer's own setup and hold values set the derates aside and were up to 36 ps optimistic at SS, and its clock-to-output lumped the output wire's capacitance and missed its resistance (up to 30 ps off).
+The model writer's own setup and hold values set the derates aside and were up to 35 ps optimistic at SS, and its clock-to-output lumped the output wire's capacitance and missed its resistance (up to 30 ps off).
 The models therefore keep the writer's structure and take their values from the flat routed block: setup and hold with the block's 5% derates, and clock-to-output nominal at each table load, so that the chip's derates (0.95 early, 1.05 late) scale it like any cell arc.
 The output pins carry no capacitance of their own, since the tables are indexed by the load that the chip puts on the pin, and setup and hold are scalars taken at an ideal input edge (see `Clocks and modes`_).
 The models hold only the late clock-to-output.
-At the chip, hold at a receiver of key_ready, result_*, ring_out_* or scan_out_* is therefore optimistic, by up to 74.8 ps at SS (key_ready falling) and 28.9 ps at FF, and must be timed flat or with an early model until one is written.
+At the chip, hold at a receiver of key_ready, result_*, ring_out_* or scan_out_* is therefore optimistic, by up to 65.9 ps at SS (key_ready falling) and 22.4 ps at FF, and must be timed flat or with an early model until one is written.
 The hand-off SDC files (one for each mode and corner) carry the port budgets as plain delays against the clock ports, shifted by the mean register arrival that the session measured without port drivers, and the exceptions with their reasons; they need no helper file.
 
 Two checks hold the views.
@@ -547,11 +548,11 @@ Because a model may differ from flat timing by up to 5 ps, chip-level hold at th
 What was not checked
 --------------------
 
-- Electromigration. The ASAP7 technology LEF has no current-density limits, so sign-off's IR run reports branch currents (at most 1.74 mA in a VDD grid resistor and 2.34 mA in a VSS one) and judges none. Signal wires were not checked either.
+- Electromigration. The ASAP7 technology LEF has no current-density limits, so sign-off's IR run reports branch currents (at most 1.76 mA in a VDD grid resistor and 2.35 mA in a VSS one) and judges none. Signal wires were not checked either.
 - Dynamic drop. Sign-off computes static drop only, with ideal supplies at the bump pins and no package model. Decap, the step in current when all 16 copies start a virus load together, and supply noise were not analysed.
 - The SRAMs. The fakeram7_256x256 model has a typical view only. Timing at SS and FF uses it with a 10% derate, and its power is its Liberty figure plus the added 3.18 mW. Every timing path through an SRAM and every power and IR figure is therefore an estimate. The GDS holds the SRAMs as empty cells, and DRC and LVS took them as their LEF pins, so the memory layout must be merged in and checked at the chip level.
 - Antennas. The kit defines no antenna rules and no diode cell, so neither the router's antenna check nor sign-off judged anything, and OpenROAD's abstract carries no antenna figures for the chip's router.
-- DRC and LVS. DRC ran the flow's deck on 175 of the die's 875 windows and does not judge 136,103 markers in 15 rules that stock blocks break as well. ASAP7 has no LVS deck, so LVS traced the metal and vias to the cells' pins and extracted no devices.
+- DRC and LVS. DRC ran the flow's deck on 175 of the die's 875 windows and does not judge 136,817 markers in 16 rules that stock blocks break as well. ASAP7 has no LVS deck, so LVS traced the metal and vias to the cells' pins and extracted no devices.
 - Power. Activity comes from zero-delay simulation, so glitch power is left out.
 - Timing. No TT view is written, although sign-off timed TT. Flat timing with all 16 copies was not run.
 - Equivalence. The final netlist was compared with scan_en low only, and scan_out was not compared. The shift simulation covers the chains.

@@ -207,3 +207,23 @@ Slacks are setup at SS in ps (ideal clocks before the tree), hold is the worst o
      - 0 after detailed routing
      - 55%
      - closure_clean.rst
+   * - make signoff on the ninth run's build
+     - 62512c9
+     - sign-off, both modes: PASS (29 passed); ECO by two SLVT swaps, no routing; five own checks run alone afterwards, pass
+     - +141.0
+     - 0
+     - +3.5 at FF
+     - 0
+     - 0 router violations, DRC pass
+     - 55%
+     - closure_clean.rst
+   * - release run, signoff --release on the same database
+     - 476aca6
+     - sign-off, both modes: PASS (31 passed, rebuilt and record included)
+     - +141.0
+     - 0
+     - +3.5 at FF
+     - 0
+     - 0 router violations, DRC pass
+     - 55%
+     - closure_clean.rst

@@ -6,35 +6,39 @@ Each probed engine masks and hashes the key to one of 256 buckets, reads the buc
 Rules, masks and the front table are written and read over a 32-bit register ring on its own 100 MHz clock.
 The block is ASAP7, flat, hardened once and placed 16 times in the switch, with ENGINES = 7 (14 SRAMs).
 
-![Routed ENGINES = 7 slice after the ECO: SRAM columns, routing on M5 to M7](runs/routed_eco_engines7.png)
+![Routed ENGINES = 7 slice, signed off: 14 SRAMs in rows along the south and north edges, logic between them, routing on M2 to M7](runs/routed_engines7.png)
 
-The block has passed sign-off once: `make signoff` on the routed database of the sixth run and its ECO gave SIGNOFF PASS in both modes at SS, TT and FF, with 28 checks passed and every own check passing on the same database (runs/signoff_engines7.rst, full run on the ECO's database).
-That database was built in steps over several commits, so one `make signoff` from a clean checkout is still to pass: the seventh run, from a clean checkout at 05639a8, routed and was in its ECO's routing when the session ended (runs/closure_engines7.rst).
+This commit is release 1.0.
+The block is signed off: `make signoff` at 62512c9 gave SIGNOFF PASS in both modes at SS, TT and FF (29 checks passed), and every own check passed on the same database.
+That make went on from the build of the ninth run, whose stages up to routing ran from a clean checkout (empty build/) at 9b68829 with the same inputs, and redid the ECO, the final stage and everything after. Five of its own checks were run alone afterwards on the same database, because two parallel makes raced on a stage stamp (fixed since). One uninterrupted make signoff from an empty build/ is still to run (runs/closure_clean.rst).
+At 476aca6, which adds the views, the record and the rebuilt entries, `signoff run signoff/acl_slice.toml --release` passed with nothing open (31 checks passed), with sign-off's rebuilt check holding the committed views to the ones just built and its record check holding the run to runs/signoff.csv.
+From 476aca6 to the release commit only README.md, doc/ and runs/ changed.
 
 ## Targets and results
 
-From the full sign-off run on the ECO's database of the sixth run (make signoff at 5fe9a7f; runs/signoff_engines7.rst) and the own checks in the same make signoff; power and IR are estimates because the SRAM model is typical only and its power is partly added by hand.
+From `make signoff` at 62512c9 (runs/closure_clean.rst) and the own checks on the same database.
+Power and IR are estimates, because the SRAM model is typical only and its power is partly added by hand.
 
 | target | limit | result |
 |---|---|---|
 | sustained lookups per cycle | at least 1.0 | 1.0 |
 | key-to-result latency | at most 10 cycles | 8 |
-| setup, routed, extracted | no violation at SS, TT, FF | +68.4 ps SS, +221.7 ps TT, +300.0 ps FF (func); +673.9 ps SS (shift) |
-| hold, routed, extracted | no violation | +28.9 ps SS, +20.9 ps TT, +8.0 ps FF |
-| port registers from the mean clock arrival | within 5% of the period (50 ps) | 38.6 ps SS, 29.5 ps TT, 24.0 ps FF (core_clk) |
-| slew of data pins | Liberty's 0.32 ns | none over, worst 0.314 ns at SS |
-| slew of clock pins | 60 ps at TT | none over, worst 47.7 ps |
-| routing | no violation | 0 router violations, no open or short; 912 mm of wire |
+| setup, routed, extracted | no violation at SS, TT, FF | +141.0 ps SS, +327.5 ps TT, +383.7 ps FF (func); +674.0 ps SS (shift) |
+| hold, routed, extracted | no violation | +33.0 ps SS, +15.3 ps TT, +3.5 ps FF |
+| port registers from the mean clock arrival | within 5% of the period (50 ps) | 39.4 ps SS, 30.4 ps TT, 25.0 ps FF (core_clk) |
+| slew of data pins | Liberty's 0.32 ns | none over, worst 0.307 ns at SS |
+| slew of clock pins | 60 ps at TT | none over, worst 34.8 ps |
+| routing | no violation | 0 router violations, no open or short; 914 mm of wire |
 | DRC, LVS | no marker beyond a stock block's, every pin on its net | pass, pass |
-| static IR drop at the virus power | at most 2.4% (3% at 1.25 times) | 1.37% (9.61 mV) VDD, 1.32% (9.26 mV) VSS at 139.7 mW |
-| idle standard-cell power | at most 15% of the sustained workload | 7.86% |
+| static IR drop at the virus power | at most 2.4% (3% at 1.25 times) | 1.44% (10.1 mV) VDD, 1.35% (9.43 mV) VSS at 141.0 mW |
+| idle standard-cell power | at most 15% of the sustained workload | 7.76% |
 | flops behind clock gates | at least 95% | 96.65% |
-| SLVT share of cells | at most 35% | 6.22% |
-| cells | ceiling 61,000 | 27,862 after synthesis, 41,167 placed in all |
-| outline | die area 84,131 to 84,132 um2 | die 343.17 x 245.16 um (84,131.56 um2), 54.9% routed |
+| SLVT share of cells | at most 35% | 5.79% |
+| cells | ceiling 61,000 | 27,862 after synthesis, 44,374 placed in all |
+| outline | die area 84,131 to 84,132 um2 | die 343.17 x 245.16 um (84,131.56 um2), 55.2% routed |
 | bench coverage | 90% of lines and branches | 100% of lines, 100% of branches |
-| mutants | 85% of 30, 70% of 20 in control | 96.7%, 100% |
-| IR drop at 1.25 times the virus power | at most 3% (21 mV) | 12.01 mV (1.72%) VDD, 11.58 mV (1.65%) VSS, scaled from the same run (make ir-report) |
+| mutants | 85% of 30, 70% of 20 in control | 100.0%, 100% |
+| IR drop at 1.25 times the virus power | at most 3% (21 mV) | 12.62 mV (1.80%) VDD, 11.78 mV (1.68%) VSS, scaled from the same run (make ir-report) |
 
 ## Status
 
@@ -44,21 +48,22 @@ Closed:
 - Specification (doc/interface.rst), plan (doc/plan.rst) and review table (doc/design_review.rst).
 - Reference model (model/) and the bench's rule and key sets (tests/cases/, generated by model/gen_cases.py).
 - RTL (rtl/) and the self-checking testbench (tb/): all nine runs pass, on the RTL and on the synthesized and final netlists.
-- Every stage to GDS at ENGINES = 7, with the ECO stage for what the extraction finds.
-- SIGNOFF PASS in both modes at SS, TT and FF on the ECO's database of the sixth run, with every own check passing on it: floorplan and scan rules, scan shift through all eight chains with no SRAM enabled, the four-state X check, gated flops, SLVT share, idle power with no SRAM clock or ce_in moving, port-register skew, and setup and hold one corner a session.
-- The hold gap between the flow's estimate and the extraction, measured (flow/scripts/parasitics_gap.tcl, runs/closure_engines7.rst) and closed by a second hold repair after global routing at 25 ps: on the seventh run's extracted database no endpoint was below zero (+2.4 ps at worst), against 8 on the sixth run's.
-- The ECO's loss of 63 ps of setup, traced to HB4xp67 delay cells that its session was free to use; it now reads the dont-use list.
-- The row-engine mutant that survived the mutants draw, now planted as a fault that the idle SRAM check catches (signoff/acl_slice.toml, FAULTS): `signoff run --only faults` passes (13 minutes), with the check passing on the clean copy and failing on the patched one.
+- Every stage to GDS at ENGINES = 7 from a clean checkout, with the ECO stage for what the extraction finds.
+- SIGNOFF PASS in both modes at SS, TT and FF from make signoff at 62512c9 on the build of the ninth run, with every own check passing on the same database: floorplan and scan rules, scan shift through all eight chains with no SRAM enabled, the four-state X check, gated flops, SLVT share, idle power with no SRAM clock or ce_in moving, port-register skew, and setup and hold one corner a session. runs/signoff.csv is recorded from that run.
+- The hold gap between the flow's estimate and the extraction, measured (flow/scripts/parasitics_gap.tcl, runs/closure_engines7.rst) and closed by a second hold repair after global routing at 25 ps, in a session of its own.
+- Router time: detailed routing in 1 h 52 min on 14 threads and 25.4 GB, after the rails' V1 cut pitch went from continuous arrays to 0.432 um (runs/closure_engines7.rst, runs/closure_clean.rst).
+- The ECO acts only on the extraction's sign-off misses, and mends small slew misses by threshold voltage without new routing; the ninth run's two misses took two swaps and no routing.
+- The row-engine mutant, planted as a fault that the idle SRAM check catches (signoff/acl_slice.toml, FAULTS).
 - The IR bar: the block is the design's only level and takes the whole 3% at 1.25 times the virus power (doc/integration.rst).
-- Hand-off scripts: views and their check against the flat block, IR maps at 1.25 times the load, the power table and the virus activity (make views, check-views, ir-report, power-report, virus-activity).
+- Hand-off: views and their check against the flat block, IR maps at 1.25 times the load, the power table and the virus activity (make views, check-views, ir-report, power-report, virus-activity), all from the signed-off database. The views in views/ are held to the ones that make views builds by sign-off's rebuilt check.
 
 Open:
-- One make signoff from a clean checkout with SIGNOFF PASS. The seventh run (from a clean checkout at 05639a8) routed in 1 h 46 min on 14 threads against 2 h 21 min before, and its ECO touched 23 cells, but the ECO's routing over the whole block was still running when the session ended, so it reached neither the final stage nor the sign-off command (runs/closure_engines7.rst).
-- Wall time of make signoff within 4.5 hours. The seventh run spent 46 minutes in the second hold repair inside the global-route stage (7 minutes in a session of its own) and over 75 minutes routing an ECO that mended no sign-off miss. The hold repair now runs in a session of its own (flow/scripts/grt_hold.tcl: 7 minutes on the sixth run's global route, with every net keeping its guide), the ECO changes the database only where the extraction breaks a limit, and the clock leaves it split are split before global routing. These three changes have not yet run in a clean make signoff.
-- Release 1.0: the views in views/ come from the ECO database of the sixth run; sign-off's rebuilt entries, views from the clean run's database, its record and `signoff run --release` follow a clean run that passes.
+- One make signoff from an empty build/ at a single commit, in one piece. The ninth run (clean checkout at 9b68829) built every stage to routing in 2 h 24 min and stopped in its ECO's routing with DRT-1231; make signoff at 62512c9 went on from that build in 52 minutes, with the ECO mending the extraction's two slew misses by threshold voltage and no new routing. In that make, five own checks (floorplan, scan, gating, SLVT, idle power) were not made because two parallel makes raced on a stage stamp; run alone on the same database they pass, and the race is fixed. By these parts a clean run takes about 3 h 16 min (runs/closure_clean.rst).
+- Hold at FF is +3.5 ps inside the block, less than the 4 to 6 ps that flat timing with several copies can take off a block's hold (doc/integration.rst, Hold margin inside the block). The chip's flat run is the check.
 - The Liberty models hold only the late clock-to-output, so hold at a receiver of the slice's outputs is optimistic at the chip level (doc/integration.rst, Hand-off views).
 - The power figures of our own scripts miss the activity of the SRAM rd_out pins and of the read-data registers' D pins, which OpenSTA's VCD reader leaves out while reporting every pin annotated; sign-off's power check counts them.
-- Port-register skew meets the review's 5% window (38.6 ps at SS against 50 ps) but not our own aim of 30 ps.
+- Port-register skew meets the review's 5% window (39.4 ps at SS against 50 ps) but not our own aim of 30 ps.
+- Detailed routing spends a third of its time (33 minutes) in one guides-tiles iteration that runs almost on one thread.
 - signoff/pending is empty.
 
 ## Use
@@ -78,6 +83,7 @@ The sign-off command `signoff` (version 1.6d) is the project's sign-off and is n
 | `make check-faults` | each own check on its bad input, where it must fail |
 | `make corner-timing STAGE=...`, `make check-port-skew STAGE=...` | setup and hold, and port-register skew, one corner a session |
 | `make density-report STAGE=...` | cell density in 5 um bins, to judge a placement by |
+| `make routed-image` | the routed layout picture of the final database (runs/routed_engines7.png) |
 | `make ir-estimate` | the early IR estimate on the placed grid |
 | `make cases` | regenerates tests/cases from the model |
 
