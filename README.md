@@ -8,11 +8,11 @@ The block is ASAP7, flat, hardened once and placed 16 times in the switch, with 
 
 ![Routed ENGINES = 7 slice, signed off: 14 SRAMs in rows along the south and north edges, logic between them, routing on M2 to M7](runs/routed_engines7.png)
 
-This commit is release 1.0.
+Release 1.0 is commit bb6ad9d.
 The block is signed off: `make signoff` at 62512c9 gave SIGNOFF PASS in both modes at SS, TT and FF (29 checks passed), and every own check passed on the same database.
 That make went on from the build of the ninth run, whose stages up to routing ran from a clean checkout (empty build/) at 9b68829 with the same inputs, and redid the ECO, the final stage and everything after. Five of its own checks were run alone afterwards on the same database, because two parallel makes raced on a stage stamp (fixed since). One uninterrupted make signoff from an empty build/ is still to run (runs/closure_clean.rst).
 At 476aca6, which adds the views, the record and the rebuilt entries, `signoff run signoff/acl_slice.toml --release` passed with nothing open (31 checks passed), with sign-off's rebuilt check holding the committed views to the ones just built and its record check holding the run to runs/signoff.csv.
-From 476aca6 to the release commit only README.md, doc/ and runs/ changed.
+From 476aca6 to bb6ad9d only README.md, doc/ and runs/ changed, and after bb6ad9d only this README.
 
 ## Targets and results
 
