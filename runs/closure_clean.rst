@@ -1,14 +1,14 @@
 Clean runs of make signoff, ENGINES = 7
 ========================================
 
-Each run here is one ``make signoff SIGNOFF_FLAGS=--record`` in a new checkout with an empty build folder, on this machine (15 cores, 48 GB), with the thread counts that the Makefile pins (14 for detailed routing and the ECO, 8 for the sign-off command).
+The eighth and ninth runs are ``make signoff SIGNOFF_FLAGS=--record`` in a new checkout with an empty build folder, on this machine (15 cores, 48 GB), with the thread counts that the Makefile pins (14 for detailed routing and the ECO, 8 for the sign-off command).
 Stage wall times and peak memory come from the flow's logs (scripts/stage_times.py).
 
 Eighth run: stopped in global routing
 -------------------------------------
 
 Commit 7242f3a, started at 10:26.
-Synthesis, floorplan, placement and the clock tree took 2.6, 1.5, 7.5 and 5.1 minutes, as in the seventh run.
+Synthesis, floorplan, placement and the clock tree took 2.6, 1.6, 7.7 and 5.1 minutes.
 The global-route stage stopped after 4 minutes, in the legalization that follows the flow's repair_design::
 
     [INFO RSZ-0034] Found 60 slew violations.
