@@ -17,10 +17,11 @@ export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 # that the global-route estimate gave at FF (flow/scripts/parasitics_gap.tcl),
 # and 8 endpoints fell short at sign-off, so hold is repaired once more after
 # global routing with 25 ps (flow/scripts/grt_hold.tcl). The ECO on the
-# extracted database keeps 5 ps.
+# extracted database keeps 6 ps, the most that flat timing of the chip with
+# several copies of the block can take off the hold inside it.
 export HOLD_SLACK_MARGIN = 15
 export GRT_HOLD_MARGIN = 25
-export ECO_HOLD_MARGIN = 5
+export ECO_HOLD_MARGIN = 6
 # Sign-off found data pins up to 23% over the slew limit where the estimate had
 # met it, so slew and capacitance are repaired to 25% inside their limits.
 export SLEW_MARGIN = 25

@@ -4,7 +4,8 @@
 # finds there and the flow's estimates did not: the slew and capacitance
 # limits (repair_design) and hold at both corners (repair_timing -hold). Only
 # new and resized cells move; the nets whose pins changed lose their wires and
-# are routed again. It writes 5_route.odb, which the final stage reads.
+# are routed again. Where nothing needs new cells, it keeps the hold margin by
+# threshold voltage alone. It writes 5_route.odb, which the final stage reads.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route_routed.odb 5_route.sdc
 set_propagated_clock [all_clocks]
@@ -34,8 +35,9 @@ report_state "before repair"
 # Any detailed routing passes over the whole block, which takes the better
 # part of an hour, so the ECO changes the database only where the extraction
 # breaks a sign-off limit: setup or hold below zero, a slew or capacitance
-# over its limit, or a clock pin over 60 ps at the slow corner. The margins
-# below apply only once there is something to repair.
+# over its limit, or a clock pin over 60 ps at the slow corner. The slew and
+# capacitance margins below apply only once there is something to repair; the
+# hold margin is kept by threshold voltage, which needs no routing.
 source [file join [file dirname [info script]] clock_sink_buffers.tcl]
 source [file join [file dirname [info script]] dpl_window.tcl]
 proc eco_misses {} {
@@ -47,11 +49,104 @@ proc eco_misses {} {
     clock_pin_slew [llength [slow_clock_nets 60.0]]]
 }
 
+# HOLD MARGIN BY THRESHOLD VOLTAGE
+# Flat timing of the chip with several copies of the block can read hold inside
+# the block 4 to 6 ps worse than the block timed alone, so the block keeps
+# ECO_HOLD_MARGIN of hold. The ninth run's extraction had three scan hops in
+# engine 6 between +3.5 and +4.8 ps at FF, each launched by an LVT register
+# and met through four hold buffers. A register's slower flavour has the same
+# layout and delays only the paths that it launches, so each register that
+# launches a hold path below the margin goes one step slower (SLVT to LVT, LVT
+# to RVT), with the routing as it stands. The swaps stand only if setup stays
+# met, hold gets no worse and no sign-off miss appears; otherwise all are
+# undone. On the ninth run's database the three swaps took the worst hold in
+# this session from +3.8 to +6.1 ps, and at FF in a session of its own from
+# +3.5 to +7.5 ps, while setup at SS stayed at +141.0 ps.
+proc barred_master {name} {
+  foreach pattern $::env(DONT_USE_CELLS) {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc hold_margin_swaps {margin} {
+  set setup_before [sta::worst_slack -max]
+  set hold_before [sta::worst_slack -min]
+  set swapped [dict create]
+  set left {}
+  for {set round 1} {$round <= 3} {incr round} {
+    set count 0
+    foreach path [find_timing_paths -path_delay min -slack_max $margin \
+                    -group_path_count 1000 -endpoint_path_count 1] {
+      set start [get_property $path startpoint]
+      set end [get_full_name [get_property $path endpoint]]
+      if {[catch {get_cells -of_objects $start} cell] || [llength $cell] != 1} {
+        lappend left "$end from [get_full_name $start]"
+        continue
+      }
+      set inst [sta::sta_to_db_inst $cell]
+      set master_name [[$inst getMaster] getName]
+      if {[dict exists $swapped [$inst getName]]} {
+        continue
+      }
+      if {![regsub {_75t_SL$} $master_name {_75t_L} slower]
+          && ![regsub {_75t_L$} $master_name {_75t_R} slower]} {
+        lappend left "$end from [$inst getName] ($master_name)"
+        continue
+      }
+      # The registers are scan flops, which the don't-use list bars only so
+      # that the flow's own repairs add none. A flavour of a barred cell is
+      # taken; a barred flavour of a free cell is not.
+      set master [[ord::get_db] findMaster $slower]
+      if {([barred_master $slower] && ![barred_master $master_name]) || $master eq "NULL"} {
+        lappend left "$end from [$inst getName] ($master_name)"
+        continue
+      }
+      $inst swapMaster $master
+      dict set swapped [$inst getName] [list $master_name $slower \
+        [format "%s at %.1f ps" $end [get_property $path slack]]]
+      incr count
+    }
+    if {$count == 0} {
+      break
+    }
+  }
+  set misses [eco_misses]
+  set setup_after [sta::worst_slack -max]
+  set hold_after [sta::worst_slack -min]
+  if {[dict size $swapped] > 0
+      && ($setup_after < 0 || $hold_after < $hold_before
+          || [tcl::mathop::+ {*}[dict values $misses]] > 0)} {
+    dict for {name change} $swapped {
+      [[ord::get_db_block] findInst $name] swapMaster [[ord::get_db] findMaster [lindex $change 0]]
+    }
+    utl::warn FLW 974 "ECO undid [dict size $swapped] hold margin swaps (setup [format %.1f $setup_after] ps, hold [format %.1f $hold_after] ps, misses $misses)."
+    return [dict create]
+  }
+  dict for {name change} $swapped {
+    lassign $change from to reason
+    utl::info FLW 976 "ECO hold margin: $name $from to $to, for $reason"
+  }
+  foreach item [lsort -unique $left] {
+    utl::warn FLW 975 "ECO hold margin: no slower flavour for $item"
+  }
+  utl::info FLW 973 "ECO hold margin of $margin ps: [dict size $swapped] swaps, setup [format %.1f $setup_before] to [format %.1f $setup_after] ps, hold [format %.1f $hold_before] to [format %.1f $hold_after] ps"
+  return $swapped
+}
+
 set misses [eco_misses]
 utl::info FLW 986 "ECO misses on the extracted database: $misses"
 if {[tcl::mathop::+ {*}[dict values $misses]] == 0} {
-  file copy -force $::env(RESULTS_DIR)/5_route_routed.odb $::env(RESULTS_DIR)/5_route.odb
-  utl::info FLW 984 "ECO found nothing to repair, 5_route.odb is the routed database."
+  if {[dict size [hold_margin_swaps $::env(ECO_HOLD_MARGIN)]] > 0} {
+    report_state "after the hold margin swaps"
+    orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+    utl::info FLW 984 "ECO found no sign-off miss and kept the hold margin by threshold voltage alone."
+  } else {
+    file copy -force $::env(RESULTS_DIR)/5_route_routed.odb $::env(RESULTS_DIR)/5_route.odb
+    utl::info FLW 984 "ECO found nothing to repair, 5_route.odb is the routed database."
+  }
   exit
 }
 
@@ -87,14 +182,8 @@ if {[dict get $misses slew] > 0 && [dict get $misses slew] <= 20
     if {![regsub {_75t_(R|L)$} $master_name {_75t_SL} slvt_name]} {
       continue
     }
-    set barred 0
-    foreach pattern $::env(DONT_USE_CELLS) {
-      if {[string match $pattern $slvt_name]} {
-        set barred 1
-      }
-    }
     set slvt [[ord::get_db] findMaster $slvt_name]
-    if {$barred || $slvt eq "NULL" || [dict exists $swapped [$inst getName]]} {
+    if {[barred_master $slvt_name] || $slvt eq "NULL" || [dict exists $swapped [$inst getName]]} {
       continue
     }
     $inst swapMaster $slvt
@@ -107,6 +196,9 @@ if {[dict get $misses slew] > 0 && [dict get $misses slew] <= 20
   utl::info FLW 978 "ECO misses after [dict size $swapped] threshold voltage swaps: $misses"
   report_state "after the swaps"
   if {[dict size $swapped] > 0 && [tcl::mathop::+ {*}[dict values $misses]] == 0} {
+    if {[dict size [hold_margin_swaps $::env(ECO_HOLD_MARGIN)]] > 0} {
+      report_state "after the hold margin swaps"
+    }
     orfs_write_db $::env(RESULTS_DIR)/5_route.odb
     utl::info FLW 977 "ECO mended the misses by threshold voltage alone, with the routing as it stands."
     exit
