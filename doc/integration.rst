@@ -7,7 +7,7 @@ The hardened block has ENGINES = 7, with 14 fakeram7_256x256 macros.
 Ports, registers, the ring protocol and the effect of each reset are specified in *ACL slice interface*.
 These notes add what placing, wiring, clocking and supplying the copies needs.
 
-Unless a row says otherwise, the figures come from the full sign-off run of make signoff at commit 62512c9 on the build of the ninth run (stages to routing from a clean checkout at 9b68829).
+Unless a row says otherwise, the figures come from the full sign-off run of the tenth run, one make signoff from a clean checkout at commit 46376e8.
 In that run the sign-off command and our own checks read the same routed database.
 Figures that rest on the SRAM model are estimates (see `What was not checked`_).
 
@@ -350,12 +350,13 @@ Its hold slack in the functional mode is:
      - 15.3 ps
      - the same path as at SS
    * - FF
-     - 3.5 ps
-     - g_engine[6].u_engine.bucket_s2[2] to the scan input of g_engine[6].u_engine.bucket_s3[2]
+     - 6.6 ps
+     - the same path as at SS; between registers, 7.5 ps from g_engine[6].u_engine.read_data_a[123] to g_engine[6].u_engine.rank_0[3]
 
 The shift mode has the same worst paths and figures.
-The block therefore leaves 3.5 ps of hold inside it, measured at FF on a register-to-register path.
-The sign-off tool's closing notes report hold inside a block 4 to 6 ps worse in flat timing with several copies than in the block alone, so this margin may not cover the loss.
+Flat timing with several copies can read hold inside a block 4 to 6 ps worse than the block alone, so the ECO keeps 6 ps of hold on the extracted database.
+Where no new cell is needed, it does so by moving the register that launches a path below 6 ps to a slower flavour of the same layout.
+In this run three scan hops inside engine 6 (+3.5 to +4.8 ps) had their launching flops moved from LVT to RVT, which took hold at FF from +3.5 to +6.6 ps.
 Sign-off judges no flat timing across copies, so the chip's own flat run with all 16 copies (each copy's SPEF read with read_spef -path) is the check.
 
 Ring

@@ -227,3 +227,13 @@ Slacks are setup at SS in ps (ideal clocks before the tree), hold is the worst o
      - 0 router violations, DRC pass
      - 55%
      - closure_clean.rst
+   * - tenth run, make signoff in one piece from a clean checkout
+     - 46376e8
+     - sign-off, both modes: PASS (30 passed, rebuilt and faults included), every own check passing in the same make, 3 h 27 min; ECO by two SLVT and three RVT swaps, no routing
+     - +141.0
+     - 0
+     - +6.6 at FF
+     - 0
+     - 0 router violations, DRC pass
+     - 55%
+     - closure_clean.rst

@@ -12,10 +12,10 @@ acl_slice,core_area_um2,82865.4
 acl_slice,die_area_um2,84131.6
 acl_slice,excepted_endpoints,2236
 acl_slice,exceptions,12
-acl_slice,hold_slack_ns,0.003514
+acl_slice,hold_slack_ns,0.006641
 acl_slice,max_delays_ns,1
 acl_slice,period_ns,1
-acl_slice,power_mw,140.955
+acl_slice,power_mw,140.954
 acl_slice,setup_slack_ns,0.141013
 acl_slice,synth_cells,27862
 acl_slice,timed_endpoints,36926
