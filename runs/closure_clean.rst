@@ -461,3 +461,15 @@ Open from this run:
 
 - The guides-tiles iteration of detailed routing ran almost on one thread, 38 minutes this time, a third of the router's time.
 - The ECO's undo branch for hold margin swaps is untested.
+
+Release run of release 1.1
+--------------------------
+
+At ac9b7a0, which adds this run's record and figures, ``signoff run signoff/acl_slice.toml --release -j 8`` on the tenth run's database took 27 minutes (20:18 to 20:45)::
+
+    PASS  rebuilt      3 of 3 items passed, 0 s
+    PASS  faults       1 of 1 items passed, 546 s
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS acl_slice: 31 passed; not applicable: frozen, antenna, levels
+
+From 46376e8 to ac9b7a0 only README.md, doc/ and runs/ changed, so the database is the one that the tenth run built.

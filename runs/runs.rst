@@ -237,3 +237,13 @@ Slacks are setup at SS in ps (ideal clocks before the tree), hold is the worst o
      - 0 router violations, DRC pass
      - 55%
      - closure_clean.rst
+   * - release run, signoff --release on the tenth run's database
+     - ac9b7a0
+     - sign-off, both modes: PASS (31 passed, rebuilt and record included)
+     - +141.0
+     - 0
+     - +6.6 at FF
+     - 0
+     - 0 router violations, DRC pass
+     - 55%
+     - closure_clean.rst

@@ -10,6 +10,7 @@ The block is ASAP7, flat, hardened once and placed 16 times in the switch, with 
 
 The block is signed off: one `make signoff SIGNOFF_FLAGS=--record` from a clean checkout (empty build/) at 46376e8, the tenth run, gave SIGNOFF PASS in both modes at SS, TT and FF (30 checks passed, rebuilt and faults included), and every own check passed in the same make, in 3 h 27 min (runs/closure_clean.rst).
 runs/signoff.csv is that run's record, and its views are byte for byte those in views/.
+Release 1.1 is commit ac9b7a0: at that commit `signoff run signoff/acl_slice.toml --release` passed on the tenth run's database with nothing open (31 checks passed), its record check holding the run to runs/signoff.csv. After ac9b7a0 only this README and runs/ changed.
 Release 1.0 (commit bb6ad9d) came from the same stages up to routing, with hold at FF at +3.5 ps. The tenth run differs from it only in the ECO's script and hold margin, which now keep 6 ps of hold by threshold voltage (+6.6 ps at FF on an input port, +7.5 ps between registers).
 
 ## Targets and results
