@@ -179,7 +179,7 @@ check-floorplan-fault: $(PLACED)
 # database read the placed one unless CHECK_STAGE=6_final names the routed one.
 checks: check-floorplan check-scan check-xprop check-gating check-vt check-idle-power
 
-check-faults: check-floorplan-fault check-scan-fault check-xprop-fault check-gating-fault check-vt-fault check-idle-power-fault check-idle-sram-fault ir-report-fault
+check-faults: check-floorplan-fault check-scan-fault check-xprop-fault check-gating-fault check-vt-fault check-idle-power-fault check-idle-sram-fault ir-report-fault check-eco-undo-fault
 
 check-scan: $(CHECK_DEP)
 	scripts/scan_shift_sim.sh $(CHECK_DB) build/checks/scan_$(CHECK_STAGE)
@@ -239,6 +239,67 @@ check-idle-sram-fault: $(SYNTHESIZED)
 	test "$$(grep -c "ENA(1'b1)" build/checks/idle_sram_fault/netlist.v)" -eq 1
 	! python3 scripts/check_idle_power.py --netlist build/checks/idle_sram_fault/netlist.v --out build/checks/idle_sram_fault/run > build/checks/idle_sram_fault.log
 	grep -q "^IDLE SRAM CHECK FAIL: 2 SRAM pins toggle in the idle window" build/checks/idle_sram_fault.log
+
+# ECO UNDO
+# The ECO runs unchanged on a copy of the routed database, in a flow variant of
+# its own. The derate in tests/cases/eco_undo_setup_loss.sdc reaches only RVT
+# registers, of which routing leaves none, so every hold margin swap must be
+# undone. The written database must then be the read one with the logged slew
+# swaps, in masters and placement and in setup and hold at both corners.
+.PHONY: check-eco-undo-fault check-eco-undo-compare-fault
+ECO_UNDO_VARIANT := engines$(ENGINES)_eco_undo
+ECO_UNDO := build/flow/results/asap7/acl_slice/$(ECO_UNDO_VARIANT)
+ECO_UNDO_LOGS := build/flow/logs/asap7/acl_slice/$(ECO_UNDO_VARIANT)
+ECO_UNDO_REPORTS := build/flow/reports/asap7/acl_slice/$(ECO_UNDO_VARIANT)
+ECO_UNDO_LAYOUT := $(LAYOUT) FLOW_VARIANT=$(ECO_UNDO_VARIANT)
+ECO_UNDO_SIGNED_OFF := $(addprefix $(RESULTS)/,5_route_routed.odb 5_route_routed.spef 5_route.sdc 5_route.odb 6_final.odb)
+ECO_UNDO_CHECK = python3 scripts/check_eco_undo.py --log $(ECO_UNDO_LOGS)/5_4_eco.log \
+  --flow-log build/flow/logs/asap7/acl_slice/engines$(ENGINES)/5_4_eco.log \
+  --case tests/cases/eco_undo_setup_loss.sdc --read $(ECO_UNDO)/5_route_routed.odb --reports $(ECO_UNDO_REPORTS)
+
+# Setup and hold of the named databases in the variant, each corner in a
+# session of its own, all on one thread each and side by side.
+define eco_undo_timing
+	pids=; \
+	for stage in $(1); do \
+	  for corner in slow fast; do \
+	    STAGE=$$stage REPORT=$(CURDIR)/$(ECO_UNDO_REPORTS)/$${stage}_timing_$$corner.txt \
+	      $(ECO_UNDO_LAYOUT) run RUN_SCRIPT=$(CURDIR)/flow/scripts/corner_timing.tcl CORNERS=$$corner NUM_CORES=1 \
+	      RUN_LOG_NAME_STEM=$${stage}_timing_$$corner > /dev/null & pids="$$pids $$!"; \
+	  done; \
+	done; \
+	status=0; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	exit $$status
+endef
+
+check-eco-undo-fault: $(FINISHED)
+	rm -rf $(foreach kind,results logs reports objects,build/flow/$(kind)/asap7/acl_slice/$(ECO_UNDO_VARIANT))
+	mkdir -p $(ECO_UNDO) $(ECO_UNDO_REPORTS)
+	sha256sum $(ECO_UNDO_SIGNED_OFF) > $(ECO_UNDO)/signed_off.sha256
+	cp $(RESULTS)/5_route_routed.odb $(RESULTS)/5_route_routed.spef $(ECO_UNDO)/
+	cat $(RESULTS)/5_route.sdc tests/cases/eco_undo_setup_loss.sdc > $(ECO_UNDO)/5_route.sdc
+	$(ECO_UNDO_LAYOUT) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco NUM_CORES=4
+	grep "FLW-0974" $(ECO_UNDO_LOGS)/5_4_eco.log
+	ODB_IN=$(ECO_UNDO)/5_route_routed.odb ODB_OUT=$(ECO_UNDO)/eco_reference.odb ECO_LOG=$(ECO_UNDO_LOGS)/5_4_eco.log \
+	  openroad -exit -no_init -no_splash -threads 1 scripts/eco_undo_reference.tcl
+	ln -s 5_route.odb $(ECO_UNDO)/eco_written.odb
+	cp $(RESULTS)/5_route.sdc $(ECO_UNDO)/eco_written.sdc
+	cp $(RESULTS)/5_route.sdc $(ECO_UNDO)/eco_reference.sdc
+	$(call eco_undo_timing,eco_written eco_reference)
+	$(ECO_UNDO_CHECK) --written $(ECO_UNDO)/5_route.odb
+	sha256sum -c $(ECO_UNDO)/signed_off.sha256
+
+# The check must fail on the written database with its first hold margin swap
+# left in.
+check-eco-undo-compare-fault: check-eco-undo-fault
+	$(ECO_UNDO_LAYOUT) run RUN_SCRIPT=$(CURDIR)/tests/cases/eco_undo_swap_left.tcl RUN_LOG_NAME_STEM=eco_swap_left NUM_CORES=4 > /dev/null
+	cp $(RESULTS)/5_route.sdc $(ECO_UNDO)/eco_swap_left.sdc
+	$(call eco_undo_timing,eco_swap_left)
+	! $(ECO_UNDO_CHECK) --written $(ECO_UNDO)/eco_swap_left.odb --written-stage eco_swap_left > $(ECO_UNDO_REPORTS)/compare_fault.log
+	grep "^ECO UNDO problem: .* not a logged slew swap" $(ECO_UNDO_REPORTS)/compare_fault.log
+	grep -q "^ECO UNDO CHECK FAIL: " $(ECO_UNDO_REPORTS)/compare_fault.log
+	sha256sum -c $(ECO_UNDO)/signed_off.sha256
 
 # The split by layer and the map come from the GUI heat map, so this runs
 # openroad with -gui on an offscreen display.
