@@ -248,16 +248,16 @@ ir-estimate: $(PLACED)
 	  openroad -no_init -gui -threads 4 -exit flow/scripts/ir_estimate.tcl
 
 # HAND-OFF VIEWS
-# From the routed database, one session a corner: its parasitics and timing
-# model, and in the slow session the abstract and the netlist. Then the
-# hand-off constraints of each mode and corner, and the GDS
+# From the routed database, one session a corner: its parasitics, its late
+# and early timing models, and in the slow session the abstract and the
+# netlist. Then the hand-off constraints of each mode and corner, and the GDS
 # (doc/integration.rst). Each session runs on two threads.
 VIEWS := build/views/engines$(ENGINES)
 VIEWS_WORK := build/views/engines$(ENGINES)_work
 VIEWS_CORNERS := slow fast
 VIEWS_MODES := func shift
 VIEWS_FILES := acl_slice.lef acl_slice.v acl_slice.gds \
-  $(foreach corner,$(VIEWS_CORNERS),acl_slice_$(corner).lib acl_slice_$(corner).spef \
+  $(foreach corner,$(VIEWS_CORNERS),acl_slice_$(corner).lib acl_slice_$(corner)_early.lib acl_slice_$(corner).spef \
   $(foreach mode,$(VIEWS_MODES),acl_slice_$(mode)_$(corner).sdc))
 VIEWS_ENV = VIEWS_SDC=$(CURDIR)/constraints/flow.sdc
 views: $(FINISHED)
@@ -295,8 +295,9 @@ check-views:
 	python3 scripts/check_views.py --views $(VIEWS) --flat $(VIEWS_CHECK) --out $(VIEWS_CHECK) $(VIEWS_CHECK_ARGS)
 
 # The check must fail on a slow model written with the port drivers in, on
-# the abstract as write_abstract_lef leaves it, and on the sign-off
-# constraints, which need the sign-off helper.
+# the late slow model offered as the early one, on an early model edited away
+# from the late one, on the abstract as write_abstract_lef leaves it, and on
+# the sign-off constraints, which need the sign-off helper.
 VIEWS_FAULT := build/checks/views_fault
 check-views-fault:
 	rm -rf $(VIEWS_FAULT)
@@ -310,6 +311,22 @@ check-views-fault:
 	! python3 scripts/check_views.py --views $(VIEWS_FAULT)/views --flat $(VIEWS_FAULT)/check \
 	  --out $(VIEWS_FAULT)/check --corners slow --parts liberty $(VIEWS_CHECK_ARGS) > $(VIEWS_FAULT)/liberty.log
 	grep -q "^FAIL slow clock_to_output result_" $(VIEWS_FAULT)/liberty.log
+	mkdir -p $(VIEWS_FAULT)/late_as_early
+	cp $(VIEWS)/acl_slice_slow.lib $(VIEWS_FAULT)/late_as_early/
+	cp $(VIEWS)/acl_slice_slow.lib $(VIEWS_FAULT)/late_as_early/acl_slice_slow_early.lib
+	! python3 scripts/check_views.py --views $(VIEWS_FAULT)/late_as_early --flat $(VIEWS_FAULT)/check \
+	  --out $(VIEWS_FAULT)/check_late_as_early --corners slow --parts liberty $(VIEWS_CHECK_ARGS) \
+	  > $(VIEWS_FAULT)/late_as_early.log
+	grep -q "^FAIL slow clock_to_output_early key_ready" $(VIEWS_FAULT)/late_as_early.log
+	mkdir -p $(VIEWS_FAULT)/early_edited
+	cp $(VIEWS)/acl_slice_slow.lib $(VIEWS_FAULT)/early_edited/
+	sed -f tests/cases/views_early_edited.sed $(VIEWS)/acl_slice_slow_early.lib \
+	  > $(VIEWS_FAULT)/early_edited/acl_slice_slow_early.lib
+	! python3 scripts/check_views.py --views $(VIEWS_FAULT)/early_edited --flat $(VIEWS_FAULT)/check \
+	  --out $(VIEWS_FAULT)/check_early_edited --corners slow --parts liberty $(VIEWS_CHECK_ARGS) \
+	  > $(VIEWS_FAULT)/early_edited.log
+	grep -q "^FAIL slow early model differs from the late one" $(VIEWS_FAULT)/early_edited.log
+	grep -q "^FAIL slow early model .* above the late model" $(VIEWS_FAULT)/early_edited.log
 	mkdir -p $(VIEWS_FAULT)/raw
 	cp $(VIEWS_FAULT)/work/acl_slice_raw.lef $(VIEWS_FAULT)/raw/acl_slice.lef
 	cp $(VIEWS_FAULT)/views/acl_slice_slow.lib constraints/interface.sdc $(VIEWS_FAULT)/raw/

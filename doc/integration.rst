@@ -519,9 +519,12 @@ A session with both corners loaded would give the fast model the slow clock-to-o
    * - LEF
      -
      - the abstract (outline, signal pins on M4 and M5, bump pins on M9, obstructions), written in the SS session
-   * - Liberty
+   * - Liberty, late
      - SS (0.63 V, 100 C), FF (0.77 V, 0 C)
-     - a timing model of each corner, written from constraints without port drivers, with propagated clocks and the extracted parasitics
+     - acl_slice_slow.lib and acl_slice_fast.lib, a timing model of each corner with the latest clock-to-output and output slew, for max paths, written from constraints without port drivers, with propagated clocks and the extracted parasitics
+   * - Liberty, early
+     - SS, FF
+     - acl_slice_slow_early.lib and acl_slice_fast_early.lib, the same model with the earliest clock-to-output and output slew, for min paths, written in the same session
    * - netlist
      -
      - the routed netlist with the scan chains, clock tree and repair buffers, without physical-only cells such as fill and taps
@@ -534,17 +537,83 @@ A session with both corners loaded would give the fast model the slow clock-to-o
 
 The Liberty views are written without the driving cell on the ports, because the model writer adds the clock port's driver to every arc and would make hold at the chip level look better than flat timing.
 The model writer's own setup and hold values set the derates aside and were up to 35 ps optimistic at SS, and its clock-to-output lumped the output wire's capacitance and missed its resistance (up to 30 ps off).
-The models therefore keep the writer's structure and take their values from the flat routed block: setup and hold with the block's 5% derates, and clock-to-output nominal at each table load, so that the chip's derates (0.95 early, 1.05 late) scale it like any cell arc.
+The models therefore keep the writer's structure and take their values from the flat routed block.
+Setup and hold are measured with the block's 5% derates, and the early model carries the same values as the late one.
+Clock-to-output and output slew are measured with the derates switched off, at each table load, along the latest path to each output for the late model and along the earliest for the early model.
 The output pins carry no capacitance of their own, since the tables are indexed by the load that the chip puts on the pin, and setup and hold are scalars taken at an ideal input edge (see `Clocks and modes`_).
-The models hold only the late clock-to-output.
-At the chip, hold at a receiver of key_ready, result_*, ring_out_* or scan_out_* is therefore optimistic, by up to 65.9 ps at SS (key_ready falling) and 22.4 ps at FF, and must be timed flat or with an early model until one is written.
 The hand-off SDC files (one for each mode and corner) carry the port budgets as plain delays against the clock ports, shifted by the mean register arrival that the session measured without port drivers, and the exceptions with their reasons; they need no helper file.
 
+Reading the timing models
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The chip reads both models of a corner in the session or scene of that corner, the late one for max paths and the early one for min paths.
+At SS, for example::
+
+   read_liberty -max acl_slice_slow.lib
+   read_liberty -min acl_slice_slow_early.lib
+
+With define_scene the same pair goes to -liberty_max and -liberty_min, named by file, because the models of both corners share their library names.
+OpenROAD 26Q2 and OpenSTA 3.1.0 honour both forms, and setup paths then take the late model's clock-to-output, slew and setup, while hold paths take the early model's clock-to-output, slew and hold.
+Each file must be read with its flag, because OpenSTA uses the model read last for both sides when neither flag is given.
+The late model read for both sides would leave hold at key_ready 66.0 ps optimistic at SS, as make check-views-fault shows on the tenth run's database.
+The early library is named acl_slice_early, so that the pair loads without a warning about a library that already exists, and its cell keeps the name acl_slice.
+
+Clock-to-output in both models is nominal, so the chip's derates scale it like any cell arc.
+With our derates (0.95 early, 1.05 late) the early arc on a min path and the late arc on a max path then carry the same derates as the block's own cells and wires in flat timing.
+Setup and hold already include the block's derates, so the chip must not derate them again with -cell_check.
+This holds for a chip that derates cells and wires, clock and data alike.
+A chip that derates clock paths apart from data paths would apply its data derate to the block's clock tree, because the tree lies inside the model's arc.
+
+.. list-table:: Clock-to-output of the models at SS and FF, derated, from make check-views on the tenth run's database
+   :header-rows: 1
+   :widths: 28 12 18 18 12 12
+
+   * - ports
+     - load
+     - SS earliest
+     - SS latest
+     - FF earliest
+     - FF latest
+   * - key_ready
+     - 5 fF
+     - 552.7 ps
+     - 683.8 ps
+     - 331.8 ps
+     - 393.0 ps
+   * - result_*
+     - 5 fF
+     - 559.8 ps
+     - 752.1 ps
+     - 343.9 ps
+     - 429.5 ps
+   * - ring_out_*
+     - 10 fF
+     - 459.9 ps
+     - 834.3 ps
+     - 272.1 ps
+     - 484.1 ps
+   * - scan_out
+     - 10 fF
+     - 449.2 ps
+     - 704.7 ps
+     - 284.3 ps
+     - 421.7 ps
+
+The times count from an ideal clock edge at the slice's clock pin, and each is the earliest or latest over the rising and falling output and over the bits of the port.
+
+Checks of the views
+~~~~~~~~~~~~~~~~~~~
+
 Two checks hold the views.
-Our view check (make check-views) times the flat routed block at each corner and compares every port arc of its Liberty model with it, within 5 ps or 2%, and checks the abstract's pins and obstructions against the database and that the hand-off SDC reads without the sign-off helper.
+Our view check (make check-views) times the flat routed block at each corner and compares every port arc of the Liberty models with it, within 5 ps or 2%.
+It reads each pair as the chip does, so the late model's clock-to-output and setup are held to the flat block's latest paths and the early model's clock-to-output and hold to its earliest.
+It also requires the early model to match the late one in everything but clock-to-output and output slew, and its clock-to-output to be no later than the late one at any table load.
+Further, it checks the abstract's pins and obstructions against the database and that the hand-off SDC reads without the sign-off helper.
+On the tenth run's database the worst difference between a model and the flat block was 0.35 ps at SS and 0.10 ps at FF for the latest paths, and 0.33 ps at SS and 0.07 ps at FF for the earliest.
 Its setup and hold values come from the same measurement as the model's, so for those arcs it shows that the model carries the flat figures, not a separate characterization; the clock-to-output comparison uses another session and interpolated loads.
-Sign-off's rebuilt check holds the committed views to the ones that make views builds afresh, with Liberty figures within 1% or 0.5 ps.
-Because a model may differ from flat timing by up to 5 ps, chip-level hold at the slice's ports should keep that much beyond what the views show.
+Sign-off's rebuilt check holds the committed views, the early models included, to the ones that make views builds afresh, with Liberty figures within 1% or 0.5 ps.
+Our view check lets a model differ from flat timing by 5 ps or 2%, whichever is larger.
+At FF that is 5.0 ps on the hold arcs and up to 8.4 ps on the earliest clock-to-output, and chip-level hold at the slice's ports should keep that margin beyond what the views show, although the models came far closer.
 
 What was not checked
 --------------------

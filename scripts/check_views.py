@@ -15,9 +15,9 @@ PORT_CLOCKS = [
     (r"scan_(in|out)\[7\]", "ring_clk"),
 ]
 INPUT_ARCS = ["setup", "hold"]
-OUTPUT_ARCS = ["clock_to_output"]
+OUTPUT_ARCS = ["clock_to_output", "clock_to_output_early"]
 COMPARED = INPUT_ARCS + OUTPUT_ARCS
-EARLY = "clock_to_output_early"
+OUTPUT_TABLES = ["cell_rise", "cell_fall", "rise_transition", "fall_transition"]
 
 # Pin sides, from the integration notes; the supply pins are the bump pins on M9.
 SIDES = [
@@ -131,6 +131,69 @@ def model_pins(library):
     return cells[0][2][0], pins
 
 
+def without_outputs(body):
+    """A group body with its clock to output timing groups left out."""
+    kept = []
+    for item in body:
+        if item[0] == "group" and item[1] == "timing" and attribute(item[3], "timing_type") == "rising_edge":
+            continue
+        if item[0] == "group":
+            item = (*item[:3], without_outputs(item[3]))
+        kept.append(item)
+    return kept
+
+
+def output_tables(library):
+    """Clock to output and slew tables of the model: (pin, clock, table) to loads and values."""
+    cell_body = groups(library[3], "cell")[0][3]
+    members = groups(cell_body, "pin") + [pin for bus in groups(cell_body, "bus") for pin in groups(bus[3], "pin")]
+    tables = {}
+    for pin in members:
+        for timing in groups(pin[3], "timing"):
+            if attribute(timing[3], "timing_type") != "rising_edge":
+                continue
+            for table in timing[3]:
+                if table[0] != "group" or table[1] not in OUTPUT_TABLES:
+                    continue
+                loads = [float(value) for item in table[3] if item[1] == "index_1" for value in item[2][0].split(",")]
+                values = [float(value) for item in table[3] if item[1] == "values" for value in item[2][0].split(",")]
+                tables[(pin[2][0], attribute(timing[3], "related_pin"), table[1])] = (loads, values)
+    return tables
+
+
+def check_early_model(corner, late, early, problems):
+    """The early model differs from the late one only in its clock to output and slew, and is never later."""
+    group = f"{corner} early model"
+    late_cell, early_cell = groups(late[3], "cell")[0], groups(early[3], "cell")[0]
+    if early_cell[2] != late_cell[2]:
+        problems.fail(group, f"{corner} early model has cell {early_cell[2]}, not {late_cell[2]}")
+    if early[2] == late[2]:
+        problems.fail(group, f"{corner} early model has the late model's library name {late[2][0]}")
+    late_rest, early_rest = without_outputs(late_cell[3]), without_outputs(early_cell[3])
+    if late_rest != early_rest:
+        late_items = {repr(item) for item in late_rest}
+        differing = [item for item in early_rest if repr(item) not in late_items]
+        names = sorted({item[2][0] if item[0] == "group" and item[2] else item[1] for item in differing})
+        problems.fail(group, f"{corner} early model differs from the late one apart from clock to output, "
+                      f"at {', '.join(names[:5]) or 'items the late model has alone'}")
+    late_tables, early_tables = output_tables(late), output_tables(early)
+    if set(late_tables) != set(early_tables):
+        problems.fail(group, f"{corner} early model has other clock to output tables than the late one")
+    for key in sorted(set(late_tables) & set(early_tables)):
+        (late_loads, late_values), (early_loads, early_values) = late_tables[key], early_tables[key]
+        if late_loads != early_loads or len(late_values) != len(early_values):
+            problems.fail(group, f"{corner} early model {key[0]} {key[2]} has other loads than the late model")
+            continue
+        # A cell's output slew need not grow with its input slew, so the earliest
+        # path's slew can end slightly above the late one.
+        if key[2] not in ("cell_rise", "cell_fall"):
+            continue
+        for load, late_value, early_value in zip(late_loads, late_values, early_values):
+            if early_value > late_value + 0.001:
+                problems.fail(group, f"{corner} early model {key[0]} {key[2]} at {load:g} fF: {early_value:.1f} ps "
+                              f"above the late model's {late_value:.1f} ps")
+
+
 def wrapper_verilog(cell, pins, top):
     ports = {}
     for name, (direction, _) in pins.items():
@@ -194,25 +257,35 @@ def run_model_session(args, environment, log):
 
 def check_liberty(args, corner, problems):
     lib = args.views / f"acl_slice_{corner}.lib"
+    early_lib = args.views / f"acl_slice_{corner}_early.lib"
     out = args.out
-    try:
-        library = read_liberty(lib)
-        cell, pins = model_pins(library)
-    except (OSError, ValueError, IndexError) as error:
-        problems.fail("liberty", f"{corner} model {lib} cannot be parsed: {error}")
-        return
-    if RUN_TEXT.search(lib.read_text()):
-        problems.fail("liberty", f"{corner} model {lib} names a run path or a date")
+    models = {}
+    for name, path in (("late", lib), ("early", early_lib)):
+        try:
+            library = read_liberty(path)
+            cell, pins = model_pins(library)
+            text = path.read_text()
+        except (OSError, ValueError, IndexError) as error:
+            problems.fail("liberty", f"{corner} {name} model {path} cannot be parsed: {error}")
+            return
+        if "written by make views" not in text.splitlines()[0]:
+            problems.fail("liberty", f"{corner} {name} model {path} does not name its generator on its first line")
+        if RUN_TEXT.search(text):
+            problems.fail("liberty", f"{corner} {name} model {path} names a run path or a date")
 
-    # The model's own arcs, before any timing.
-    for port, (direction, arcs) in sorted(pins.items()):
-        clock = port_clock(port)
-        if clock is None:
-            continue
-        wanted = ["setup_rising", "hold_rising"] if direction == "input" else ["rising_edge"]
-        for kind in wanted:
-            if (clock, kind) not in arcs:
-                problems.fail(f"{corner} model", f"{corner} model has no {kind} arc {port} against {clock}")
+        # The model's own arcs, before any timing.
+        for port, (direction, arcs) in sorted(pins.items()):
+            clock = port_clock(port)
+            if clock is None:
+                continue
+            wanted = ["setup_rising", "hold_rising"] if direction == "input" else ["rising_edge"]
+            for kind in wanted:
+                if (clock, kind) not in arcs:
+                    problems.fail(f"{corner} {name} model",
+                                  f"{corner} {name} model has no {kind} arc {port} against {clock}")
+        models[name] = (library, cell, pins)
+    library, cell, pins = models["late"]
+    check_early_model(corner, library, models["early"][0], problems)
 
     top = "slice_wrapper"
     wrapper = out / f"wrapper_{corner}.v"
@@ -220,6 +293,7 @@ def check_liberty(args, corner, problems):
     model_arcs = out / f"model_{corner}.tsv"
     environment = {
         "MODEL_LIB": str(lib.resolve()),
+        "EARLY_LIB": str(early_lib.resolve()),
         "MACRO_LIB": args.macro_lib,
         "WRAPPER": str(wrapper.resolve()),
         "WRAPPER_TOP": top,
@@ -237,19 +311,14 @@ def check_liberty(args, corner, problems):
         return
 
     # ARC BY ARC
+    # Late arcs come from the late model and early arcs from the early model,
+    # each against the flat block's paths of the same side.
     worst = {}
-    early = {}
     compared = 0
     for key in sorted(set(flat) | set(model)):
         port, arc, clock, transition = key
         flat_value, model_value = flat.get(key), model.get(key)
         group = f"{corner} {arc} {port_group(port)}"
-        if arc == EARLY:
-            if flat_value is not None and model_value is not None:
-                difference = model_value - flat_value
-                if group not in early or abs(difference) > abs(early[group][0]):
-                    early[group] = (difference, port, transition, flat_value, model_value)
-            continue
         if arc not in COMPARED:
             problems.fail("arcs", f"{corner} unknown arc {arc} at {port}")
             continue
@@ -277,11 +346,8 @@ def check_liberty(args, corner, problems):
 
     print(f"VIEWS CHECK {corner}: {compared} arcs compared")
     for group, (_, difference, limit, port, transition, flat_value, model_value) in sorted(worst.items()):
-        print(f"  {group:36s} worst {difference:+7.2f} ps (limit {limit:5.2f}) at {port} {transition}: "
+        print(f"  {group:46s} worst {difference:+7.2f} ps (limit {limit:5.2f}) at {port} {transition}: "
               f"flat {flat_value:8.2f}, model {model_value:8.2f}")
-    for group, (difference, port, transition, flat_value, model_value) in sorted(early.items()):
-        print(f"  {group:36s} worst {difference:+7.2f} ps at {port} {transition}: flat {flat_value:8.2f}, "
-              f"model {model_value:8.2f} (early path, not judged)")
 
 
 # ABSTRACT

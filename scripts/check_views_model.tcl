@@ -5,7 +5,13 @@ source [file join [file dirname [info script]] port_arcs.tcl]
 # constraints a cell to name, and the hand-off constraints also name the
 # driver cell of the ports.
 if {[catch {
-  read_liberty $::env(MODEL_LIB)
+  # Late model for max paths, early model for min paths
+  if {[info exists ::env(EARLY_LIB)]} {
+    read_liberty -max $::env(MODEL_LIB)
+    read_liberty -min $::env(EARLY_LIB)
+  } else {
+    read_liberty $::env(MODEL_LIB)
+  }
   read_liberty $::env(MACRO_LIB)
   if {[info exists ::env(CELL_LIBS)]} {
     foreach lib $::env(CELL_LIBS) {

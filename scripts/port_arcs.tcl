@@ -115,11 +115,12 @@ proc port_arcs::write { path {kinds {inputs outputs}} } {
 
 # CLOCK TO OUTPUT TABLES
 # Clock to output and the slew at the port at each load of a model's table,
-# for request rows of port, clock and loads in fF separated by commas. A load
-# set after the parasitics is timed wrongly until they are read again (20 fF
-# gave the delay of 5 fF), so the output nets' parasitics are read again at
-# each load.
-proc port_arcs::write_tables { request path port_spef } {
+# for request rows of port, clock and loads in fF separated by commas. The
+# paths list a file for each side (max, min): the latest paths for the late
+# model, the earliest for the early one. A load set after the parasitics is
+# timed wrongly until they are read again (20 fF gave the delay of 5 fF), so
+# the output nets' parasitics are read again at each load.
+proc port_arcs::write_tables { request port_spef paths } {
   set handle [open $request]
   set rows [lrange [split [string trim [read $handle]] "\n"] 1 end]
   close $handle
@@ -129,8 +130,11 @@ proc port_arcs::write_tables { request path port_spef } {
     dict lappend by_clock $clock [list $port [split $loads ,]]
   }
 
-  set handle [open $path w]
-  puts $handle "port\tclock\ttransition\tload\tps\tslew"
+  set handles [dict create]
+  dict for {side path} $paths {
+    dict set handles $side [open $path w]
+    puts [dict get $handles $side] "port\tclock\ttransition\tload\tps\tslew"
+  }
   dict for {clock entries} $by_clock {
     set_output_delay 0 -clock [get_clocks $clock] [get_ports [lmap entry $entries {lindex $entry 0}]]
     foreach load [lsort -real -unique [concat {*}[lmap entry $entries {lindex $entry 1}]]] {
@@ -144,17 +148,21 @@ proc port_arcs::write_tables { request path port_spef } {
       read_spef $port_spef
       foreach port $loaded {
         foreach transition {rise fall} {
-          set ends [find_timing_paths -from [get_clocks $clock] -${transition}_to [get_ports $port] \
-            -path_delay max -group_path_count 1 -endpoint_path_count 1]
-          if {[llength $ends] == 0} {
-            error "No path from $clock to $port."
+          dict for {side handle} $handles {
+            set ends [find_timing_paths -from [get_clocks $clock] -${transition}_to [get_ports $port] \
+              -path_delay $side -group_path_count 1 -endpoint_path_count 1]
+            if {[llength $ends] == 0} {
+              error "No $side path from $clock to $port."
+            }
+            set slew [get_property [get_ports $port] slew_${side}_$transition]
+            puts $handle [join [list $port $clock $transition $load \
+              [ps [[lindex $ends 0] data_arrival_time]] [format %.3f $slew]] "\t"]
           }
-          set slew [get_property [get_ports $port] slew_max_$transition]
-          puts $handle [join [list $port $clock $transition $load \
-            [ps [[lindex $ends 0] data_arrival_time]] [format %.3f $slew]] "\t"]
         }
       }
     }
   }
-  close $handle
+  dict for {side handle} $handles {
+    close $handle
+  }
 }

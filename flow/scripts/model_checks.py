@@ -17,6 +17,7 @@ TABLE = re.compile(r"^\s*(rise_constraint|fall_constraint|cell_rise|cell_fall|ri
 INDEX = re.compile(r'^\s*index_1\("([^"]*)"\);$')
 VALUES = re.compile(r'^(\s*values\(")([^"]*)("\);)$')
 AREA = re.compile(r"^(\s*area : [0-9.]+)\s*$")
+LIBRARY = re.compile(r"^library \((\w+)\) \{$")
 
 CHECKS = {"setup_rising": "setup", "hold_rising": "hold"}
 
@@ -86,6 +87,7 @@ def patch(args):
 
     used = set()
     kept = []
+    renamed = False
     outputs = set()
     lines = []
     for line, state in walk(args.model):
@@ -94,6 +96,11 @@ def patch(args):
         # write_timing_model ends the area without a semicolon.
         if match := AREA.match(line):
             line = f"{match.group(1)};"
+
+        # The early model gets a library name of its own beside the late one.
+        elif (match := LIBRARY.match(line)) and args.early:
+            line = f"library ({match.group(1)}_early) {{"
+            renamed = True
 
         # The table values stand for the chip's load alone, so the output pin
         # no longer adds the block's own wire to it.
@@ -124,6 +131,9 @@ def patch(args):
             outputs.add(pin)
         lines.append(line)
 
+    if args.early and not renamed:
+        sys.exit(f"model_checks: {args.model} has no library line to rename")
+
     # An arc that the flat block has and the model lacks is an error.
     missing = sorted(set(checks) - used)
     for port, arc, clock, transition in missing:
@@ -136,12 +146,22 @@ def patch(args):
         print(f"model_checks: kept {arc} {port} {transition} against {clock} as written")
 
     with open(args.output, "w") as handle:
-        handle.write(
-            f"/* Timing model of acl_slice at the {args.corner} corner ({CORNERS[args.corner]}), "
-            "written by make views (flow/scripts/write_views.tcl, flow/scripts/model_checks.py) "
-            "from the routed database without port drivers. Setup and hold include the block's "
-            "derates; clock to output is nominal, for the chip's load alone, and takes the chip's derates. */\n"
-        )
+        if args.early:
+            handle.write(
+                f"/* Early timing model of acl_slice at the {args.corner} corner ({CORNERS[args.corner]}), "
+                "written by make views (flow/scripts/write_views.tcl, flow/scripts/model_checks.py) "
+                "from the routed database without port drivers, for read_liberty -min beside the late "
+                f"model acl_slice_{args.corner}.lib. Clock to output and output slew are those of the "
+                "earliest paths, nominal, for the chip's load alone, and take the chip's early derate; "
+                "setup and hold are the late model's. */\n"
+            )
+        else:
+            handle.write(
+                f"/* Timing model of acl_slice at the {args.corner} corner ({CORNERS[args.corner]}), "
+                "written by make views (flow/scripts/write_views.tcl, flow/scripts/model_checks.py) "
+                "from the routed database without port drivers. Setup and hold include the block's "
+                "derates; clock to output is nominal, for the chip's load alone, and takes the chip's derates. */\n"
+            )
         handle.write("\n".join(lines) + "\n")
     print(f"model_checks: {len(used)} setup and hold values and {len(outputs)} clock to output tables set, "
           f"{len(kept)} values kept")
@@ -177,6 +197,7 @@ def main():
     outputs.add_argument("output")
     setter = commands.add_parser("patch", help="write the model with the measured values")
     setter.add_argument("--corner", choices=sorted(CORNERS), required=True)
+    setter.add_argument("--early", action="store_true", help="the early model, from the earliest paths")
     setter.add_argument("model")
     setter.add_argument("checks")
     setter.add_argument("tables")

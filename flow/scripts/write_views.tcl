@@ -74,18 +74,22 @@ port_arcs::write $work/checks_$view_corner.tsv inputs
 # and 30 ps at the fast one on the long scan_out wires. Each table is measured
 # here at its own loads on the output port, and the model pin then carries no
 # capacitance. It stays nominal, and the chip's derates scale it as they
-# scale any cell arc.
+# scale any cell arc. The latest paths give the late model and the earliest
+# the early model, which the chip reads for hold.
 set model_checks [file join [file dirname [info script]] model_checks.py]
 exec python3 $model_checks outputs $raw $work/outputs_$view_corner.tsv
 exec python3 $model_checks port-nets $spef $work/port_nets_$view_corner.spef
 unset_timing_derate
-port_arcs::write_tables $work/outputs_$view_corner.tsv $work/tables_$view_corner.tsv \
-  $work/port_nets_$view_corner.spef
+port_arcs::write_tables $work/outputs_$view_corner.tsv $work/port_nets_$view_corner.spef \
+  [list max $work/tables_$view_corner.tsv min $work/tables_${view_corner}_early.tsv]
 
-# MEASURED VALUES INTO THE MODEL
+# MEASURED VALUES INTO THE MODELS
 exec python3 $model_checks patch --corner $view_corner $raw $work/checks_$view_corner.tsv \
   $work/tables_$view_corner.tsv $views/acl_slice_$view_corner.lib >@ stdout
 puts "VIEWS timing model $views/acl_slice_$view_corner.lib"
+exec python3 $model_checks patch --corner $view_corner --early $raw $work/checks_$view_corner.tsv \
+  $work/tables_${view_corner}_early.tsv $views/acl_slice_${view_corner}_early.lib >@ stdout
+puts "VIEWS early timing model $views/acl_slice_${view_corner}_early.lib"
 
 if {$view_corner ne "slow"} {
   exit
