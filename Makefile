@@ -320,6 +320,59 @@ check-views-fault:
 	grep -q "^FAIL obstruction .* on M4 covers a pin" $(VIEWS_FAULT)/raw.log
 	grep -q "^FAIL .*acl_slice_func_slow.sdc still needs the sign-off helper" $(VIEWS_FAULT)/raw.log
 
+# TWO COPIES AT THE TOP
+# Two copies with the ring hop from the first to the second and top registers
+# on key_ready and result_*, timed at each corner in a session of its own,
+# flat from the hand-off netlist and parasitics and then with the timing
+# models (late read with -max, early with -min), and compared port by port
+# (doc/integration.rst). The top netlist and its ideal wires in tests/cases
+# must match what scripts/two_copy_netlist.py writes from the abstract. Each
+# session runs on two threads.
+.PHONY: check-two-copy check-two-copy-fault
+TWO_COPY := build/two_copy
+TWO_COPY_CORNERS := slow fast
+TWO_COPY_EARLY := _early
+
+# $(1) output folder, $(2) ending of the early model's name, $(3) corners
+define two_copy_timing
+	rm -rf $(1)
+	mkdir -p $(1)
+	python3 scripts/two_copy_netlist.py --lef views/acl_slice.lef --verilog $(1)/two_copy_top.v --spef $(1)/two_copy_top.spef
+	cmp tests/cases/two_copy_top.v $(1)/two_copy_top.v
+	cmp tests/cases/two_copy_top.spef $(1)/two_copy_top.spef
+	for corner in $(3); do \
+	  early=$(VIEWS)/acl_slice_$${corner}$(2).lib; \
+	  test -s $$early || { echo "TWO COPY CHECK FAIL: no early model $$early"; exit 1; }; \
+	  libs=$$(echo $$corner | tr a-z A-Z)_LIB_FILES; \
+	  $(LAYOUT) print-$$libs | sed -n "s/^$$libs: //p" | tr ' ' '\n' | sed '/^$$/d' > $(1)/libs_$$corner.txt; \
+	  test -s $(1)/libs_$$corner.txt || { echo "TWO COPY CHECK FAIL: no $$libs"; exit 1; }; \
+	  python3 scripts/two_copy_spef.py $(VIEWS)/acl_slice_$$corner.spef $(1)/acl_slice_$${corner}_ports.spef || exit 1; \
+	  for view in flat model; do \
+	    TWO_COPY_VIEW=$$view TWO_COPY_CORNER=$$corner TWO_COPY_OUT=$(CURDIR)/$(1) \
+	    CELL_LIBS=$(CURDIR)/$(1)/libs_$$corner.txt \
+	    BLOCK_NETLIST=$(CURDIR)/$(VIEWS)/acl_slice.v BLOCK_SPEF=$(CURDIR)/$(1)/acl_slice_$${corner}_ports.spef \
+	    LATE_LIB=$(CURDIR)/$(VIEWS)/acl_slice_$$corner.lib EARLY_LIB=$(CURDIR)/$$early \
+	    TOP=acl_slice_pair TOP_NETLIST=$(CURDIR)/tests/cases/two_copy_top.v \
+	    TOP_SPEF=$(CURDIR)/tests/cases/two_copy_top.spef TOP_SDC=$(CURDIR)/tests/cases/two_copy_top.sdc \
+	    CLOCK_ARRIVALS=$(CURDIR)/$(VIEWS_WORK)/clock_arrival_$$corner.tsv \
+	      sta -threads 2 -no_splash -exit scripts/two_copy_timing.tcl > $(1)/$${view}_$$corner.log 2>&1 \
+	      || { grep -h "^Error" $(1)/$${view}_$$corner.log; echo "TWO COPY CHECK FAIL: $$view session at $$corner"; exit 1; }; \
+	    tail -n 1 $(1)/$${view}_$$corner.log; \
+	  done; \
+	done
+endef
+
+check-two-copy:
+	$(call two_copy_timing,$(TWO_COPY),$(TWO_COPY_EARLY),$(TWO_COPY_CORNERS))
+	python3 scripts/check_two_copy.py --dir $(TWO_COPY) --corners $(TWO_COPY_CORNERS)
+
+# The check must fail on hold when the late model is read as the early one.
+TWO_COPY_FAULT := build/two_copy_fault
+check-two-copy-fault:
+	$(call two_copy_timing,$(TWO_COPY_FAULT),,slow)
+	! python3 scripts/check_two_copy.py --dir $(TWO_COPY_FAULT) --corners slow > $(TWO_COPY_FAULT)/check.log
+	grep -q "^FAIL slow hold key_ready u_slice_a/key_ready" $(TWO_COPY_FAULT)/check.log
+
 # SIGN-OFF
 # Every stage to GDS, then the sign-off command in both modes and, beside it,
 # the own checks on the routed database, the timing and skew reports one

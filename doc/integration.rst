@@ -546,6 +546,163 @@ Its setup and hold values come from the same measurement as the model's, so for 
 Sign-off's rebuilt check holds the committed views to the ones that make views builds afresh, with Liberty figures within 1% or 0.5 ps.
 Because a model may differ from flat timing by up to 5 ps, chip-level hold at the slice's ports should keep that much beyond what the views show.
 
+Two copies at the top
+---------------------
+
+We time a small top with two copies of the slice as the chip will, once flat and once with the timing models, and compare the two at every port that joins them.
+make check-two-copy runs both at SS and at FF, each corner in an sta session of its own, and fails where setup or hold differs by more than 5 ps or 2% of the flat slack, and on a missing path or an unreadable line.
+make check-two-copy-fault reads the late model in place of the early one and must fail on hold at key_ready.
+The figures below come from the tenth run's database and its views, with the early models (acl_slice_slow_early.lib, acl_slice_fast_early.lib) read with -min beside the late ones.
+
+The top netlist (tests/cases/two_copy_top.v, written by scripts/two_copy_netlist.py from the abstract) contains:
+
+- copy A, whose ring_out_* drive ring_in_* of copy B (the ring hop),
+- copy B,
+- 48 DFFHQNx1_ASAP7_75t_R registers that capture key_ready and result_* of both copies,
+- one BUFx4_ASAP7_75t_R that clocks these registers from core_clk.
+
+Both copies take core_clk and ring_clk straight from the top's ports, which have ideal edges.
+The constraints are those of the functional mode: core_clk at 1,000 ps and ring_clk at 10,000 ps, propagated, with 30 and 300 ps of setup uncertainty, 10 ps of hold uncertainty, the chip's derates of 0.95 and 1.05, the SRAM derates of 0.90 and 1.10 and the copies' own bounds on their clock crossings.
+The top's own ports take no delay, so only the hop and the top registers are timed between the copies.
+
+The port budgets count from the mean clock arrival at the slice's registers, so the top registers must be clocked at that moment too.
+The buffer in front of them has its delay annotated from an SDF file with the mean arrival of core_clk that make views measured (430.4 ps at SS, 255.6 ps at FF).
+OpenSTA times an annotated arc like any cell arc in both runs, derates included, so at SS the top registers are clocked at 408.9 ps early and 451.9 ps late, against 401.3 and 459.3 ps on average at copy A's registers.
+A set_clock_latency on the register pins would instead replace the propagated arrival there and would not be derated.
+
+The flat run reads the hand-off netlist for both copies and each copy's SPEF with read_spef -path.
+Two behaviours of OpenSTA had to be handled:
+
+- A net that crosses a copy's edge keeps only the parasitics of the copy that drives it unless the top net has parasitics of its own. The receiving copy's port wire is then lost (12.9 fF and 2.2 kohm on ring_in_data[3]), and so are both copies' clock port wires. The run therefore reads ideal top wires first (tests/cases/two_copy_top.spef, no capacitance and 0.001 ohm), and the copies' parasitics join them. Read after the copies, the top wires would replace them.
+- A coupling capacitor at a port node is dropped, because the port becomes a pin of the top's net. scripts/two_copy_spef.py grounds each such capacitor at its own port node in a run-time copy of the SPEF, which is what OpenSTA does when it reads the block alone (272 capacitors, 96.1 fF in all, up to 15.2 fF on result_priority[5]). In a trial without it, the flat run read setup on result_* up to 64 ps better than the models.
+
+Shift mode adds nothing here and is not run.
+The hop and the captures launch and capture on the same edges, so hold is unchanged, and the 10 ns core_clk period only adds setup room.
+OpenSTA also stops the clock at every clock gate while scan_en is high, and in a trial at SS a flat shift run kept 12 of the 164 checks, with the same hold as in the functional mode.
+
+.. list-table:: Worst slack per port group, make check-two-copy on the tenth run's database (ps)
+   :header-rows: 1
+   :widths: 7 22 7 11 11 28 14
+
+   * - corner
+     - ports
+     - check
+     - flat
+     - model
+     - largest difference, model less flat
+     - over the limit
+   * - SS
+     - ring_in_* of B (34)
+     - setup
+     - 8,773.3
+     - 8,780.9
+     - +24.3 (ring_in_data[25])
+     - 0
+   * - SS
+     - ring_in_* of B (34)
+     - hold
+     - 298.4
+     - 289.6
+     - -31.3 (ring_in_data[25])
+     - 12
+   * - SS
+     - key_ready (2)
+     - setup
+     - 709.7
+     - 709.6
+     - -0.1
+     - 0
+   * - SS
+     - key_ready (2)
+     - hold
+     - 47.3
+     - 47.5
+     - +0.2
+     - 0
+   * - SS
+     - result_* (46)
+     - setup
+     - 614.5
+     - 614.5
+     - -0.8 (result_rule[1])
+     - 0
+   * - SS
+     - result_* (46)
+     - hold
+     - 56.1
+     - 56.3
+     - +0.3 (result_hit)
+     - 0
+   * - FF
+     - ring_in_* of B (34)
+     - setup
+     - 9,171.0
+     - 9,176.1
+     - +24.7 (ring_in_data[25])
+     - 0
+   * - FF
+     - ring_in_* of B (34)
+     - hold
+     - 171.1
+     - 166.9
+     - -14.1 (ring_in_data[30])
+     - 3
+   * - FF
+     - key_ready (2)
+     - setup
+     - 822.0
+     - 821.9
+     - -0.1
+     - 0
+   * - FF
+     - key_ready (2)
+     - hold
+     - 35.6
+     - 35.6
+     - 0.0
+     - 0
+   * - FF
+     - result_* (46)
+     - setup
+     - 780.2
+     - 780.2
+     - -0.1 (result_priority[6])
+     - 0
+   * - FF
+     - result_* (46)
+     - hold
+     - 44.4
+     - 44.4
+     - 0.0 (result_rule[4])
+     - 0
+
+key_ready and result_* agree within 1 ps at both corners, for setup and for hold.
+Read as the early model, the late one reads hold at key_ready 66.2 ps too high at SS, and make check-two-copy-fault fails on it.
+
+The ring hop does not agree, and make check-two-copy fails on 15 hop ports, all on hold.
+Each model input has scalar setup and hold, taken at an ideal edge.
+At the hop, copy A's output buffer drives its own port wire and copy B's, and the models give the edge at B's pin as up to 292 ps at SS (ring_in_data[25]).
+B's input path is slower behind a slow edge.
+In a trial on the block alone, a 300 ps edge at ring_in_data[25] lowered its hold requirement by 22 to 35 ps and raised its setup requirement by 24 to 40 ps.
+The models therefore read hop hold up to 31.3 ps too low, which is safe, and hop setup up to 24.7 ps too high, which the check passes only because 2% of a 9 ns slack is 180 ps.
+At SS, 11 of the 12 failing bits have edges of 130 ps or more at B's pin, and only 2 of the 13 bits with such edges pass.
+Chip timing from the views keeps that error on every hop until the views give input setup and hold as tables against the input transition.
+
+Inside each copy the flat run reads what sign-off read for the block alone.
+The worst checks in copy A are 141.0 ps of setup at SS and 7.53 ps of hold at FF, the figures of `Port budgets`_ and `Hold margin inside the block`_, so two copies with ideal clock edges took nothing off the hold inside the block.
+
+The check covers two copies of the routed block with their extracted parasitics, one ring hop and the capture of key_ready and result_* at the top, at SS and FF in the functional mode.
+It does not cover:
+
+- the switch's 16 copies and the ring's return to its controller,
+- the chip's wires between copies, since the top wires are ideal,
+- the chip's clock tree, since the clock ports have ideal edges and the top registers' clock is one annotated buffer, so the hop sees no skew between the copies beyond their own trees,
+- TT, for which no view is written,
+- the scan ports, which are not joined between the copies, and the key inputs and the ring's two ends, which take no delay at the top,
+- the shift mode, for the reasons above.
+
+The target takes about 2 minutes on two threads, about 40 s and 1.2 GB for each flat session.
+
 What was not checked
 --------------------
 
@@ -555,5 +712,5 @@ What was not checked
 - Antennas. The kit defines no antenna rules and no diode cell, so neither the router's antenna check nor sign-off judged anything, and OpenROAD's abstract carries no antenna figures for the chip's router.
 - DRC and LVS. DRC ran the flow's deck on 175 of the die's 875 windows and does not judge 136,817 markers in 16 rules that stock blocks break as well. ASAP7 has no LVS deck, so LVS traced the metal and vias to the cells' pins and extracted no devices.
 - Power. Activity comes from zero-delay simulation, so glitch power is left out.
-- Timing. No TT view is written, although sign-off timed TT. Flat timing with all 16 copies was not run.
+- Timing. No TT view is written, although sign-off timed TT. Flat timing across copies was run for two copies (see `Two copies at the top`_), not for all 16.
 - Equivalence. The final netlist was compared with scan_en low only, and scan_out was not compared. The shift simulation covers the chains.
