@@ -455,9 +455,10 @@ check-two-copy-fault:
 # Every stage to GDS, then the sign-off command in both modes and, beside it,
 # the own checks on the routed database, the timing and skew reports one
 # corner a session (the skew against the review's 5% window), and the hand-off
-# views with their check and the power table; the IR report follows the
-# sign-off command. The views are written first, since sign-off's rebuilt
-# check holds the committed views to them; the own checks run meanwhile.
+# views with their check, the two-copy timing and the power table; the IR
+# report follows the sign-off command. The views are written first, since
+# sign-off's rebuilt check holds the committed views to them; the own checks
+# run meanwhile.
 # The stages are brought up to date once, ahead of the recipe, and the makes
 # inside it run with NO_REBUILD=1: when they stamped the stages' inputs side
 # by side, one make's stamp went from under the other's, and five own checks
@@ -475,7 +476,7 @@ signoff: $(FINISHED)
 	  echo $$? > build/signoff/views.status; \
 	  ( signoff run $(CONFIG) -j 8 --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) > $(SIGNOFF_OUT).log 2>&1; \
 	    echo $$? > $(SIGNOFF_OUT).status ) & \
-	  ( $(MAKE) --no-print-directory NO_REBUILD=1 check-views power-report > build/signoff/handoff.log 2>&1; \
+	  ( $(MAKE) --no-print-directory NO_REBUILD=1 check-views check-two-copy power-report > build/signoff/handoff.log 2>&1; \
 	    echo $$? > build/signoff/handoff.status ) & \
 	  wait ) & \
 	status=0; \
