@@ -13,7 +13,7 @@ SDC := $(sort $(wildcard constraints/*.sdc))
 .PHONY: all test cases model-test bench function synth floorplan place place-timing floorplan-image place-image routed-image early ir-estimate clean FORCE
 .PHONY: density-report cts route eco finish corner-timing check-port-skew check-port-skew-fault views signoff check-idle-power-final
 .PHONY: checks check-faults check-floorplan check-floorplan-fault check-scan check-scan-fault check-xprop check-xprop-fault
-.PHONY: check-gating check-gating-fault check-vt check-vt-fault check-idle-power check-idle-power-fault check-idle-sram-fault
+.PHONY: check-gating check-gating-fault check-vt check-vt-fault check-idle-power check-idle-power-fault check-idle-sram-fault check-idle-power-vcd-fault
 
 all: place
 
@@ -240,6 +240,14 @@ check-idle-sram-fault: $(SYNTHESIZED)
 	! python3 scripts/check_idle_power.py --netlist build/checks/idle_sram_fault/netlist.v --out build/checks/idle_sram_fault/run > build/checks/idle_sram_fault.log
 	grep -q "^IDLE SRAM CHECK FAIL: 2 SRAM pins toggle in the idle window" build/checks/idle_sram_fault.log
 
+# With the kit's SRAM Liberty as it stands, report_power takes no activity from
+# the VCD on each SRAM's rd_out pins and the read-data registers' D pins, and
+# the idle check must stop on it.
+check-idle-power-vcd-fault: $(SYNTHESIZED)
+	mkdir -p build/checks/idle_power_vcd_fault
+	! python3 scripts/check_idle_power.py --netlist $(RESULTS)/1_2_yosys.v --kit-sram-liberty --out build/checks/idle_power_vcd_fault/run > build/checks/idle_power_vcd_fault.log
+	grep -q "^IDLE POWER CHECK FAIL: $$((1024 * $(ENGINES))) pins take no activity from the VCD" build/checks/idle_power_vcd_fault.log
+
 # The split by layer and the map come from the GUI heat map, so this runs
 # openroad with -gui on an offscreen display.
 ir-estimate: $(PLACED)
@@ -385,9 +393,9 @@ ir-report-fault: $(FINISHED)
 	grep -q "^IR REPORT FAIL: no voltage column" build/handoff/ir_fault/renamed.log
 	grep -q "^IR REPORT FAIL: .*VSS.voltage.csv line 4 has 4 fields, not 6" build/handoff/ir_fault/truncated.log
 
-# Standard-cell power of the routed netlist with its parasitics under the
-# virus, the sustained workload and idle, with the SRAMs at the
-# specification's figures.
+# Power of the routed netlist with its parasitics under the virus, the
+# sustained workload and idle, with the SRAMs at the specification's figures,
+# as rst and csv in build/handoff/power.
 power-report: $(FINISHED)
 	python3 scripts/power_table.py --odb $(RESULTS)/6_final.odb --spef $(RESULTS)/6_final.spef --out build/handoff/power
 

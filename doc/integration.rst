@@ -450,34 +450,91 @@ Static drop is linear in the load current, which makes that bar 2.4% of 0.7 V (1
 The block's VDD and VSS pins on M9 are where the chip's bumps land, so no chip-level metal stands between a bump and the block, and there is no chip grid whose drop would add to the block's.
 Sign-off feeds each rail at its bump pins, so the resistance of the bumps and the package lies outside the block's figure.
 
-.. list-table:: Power at TT (0.7 V, 25 C), one copy
+.. list-table:: Power of one copy at TT (0.7 V, 25 C)
    :header-rows: 1
-   :widths: 20 14 22 12 32
+   :stub-columns: 1
+   :widths: 40 20 20 20
 
-   * - load
-     - standard cells
-     - SRAMs (estimate)
-     - total
-     - source
-   * - virus
-     - 51.1 mW
-     - 89.8 mW
-     - 141.0 mW
-     - sign-off power, 13,271.5 to 17,358.5 ns of the virus run
-   * - sustained workload
-     - 18.72 mW
-     - 34.62 mW
-     - 53.34 mW
-     - our idle-power check, 19,751.5 to 23,838.5 ns of the workload run
-   * - idle
-     - 1.453 mW
-     - 1.805 mW
-     - 3.257 mW
-     - our idle-power check, 12,092.5 to 15,090.5 ns of the idle run
+   * - activity
+     - virus
+     - sustained workload
+     - idle
+   * - window of the bench run (ns)
+     - 13,271.5 to 17,358.5
+     - 19,751.5 to 23,838.5
+     - 12,092.5 to 15,090.5
+   * - lookups per cycle
+     - 1.00
+     - 1.00
+     - 0
+   * - SRAM cycles with a read
+     - 100.0%
+     - 87.0%
+     - 0.0%
+   * - logic and flops, internal
+     - 19.43 mW
+     - 8.42 mW
+     - 0.28 mW
+   * - logic and flops, switching
+     - 24.33 mW
+     - 3.76 mW
+     - 0.00 mW
+   * - logic and flops, leakage
+     - 0.065 mW
+     - 0.071 mW
+     - 0.079 mW
+   * - clock tree
+     - 7.29 mW
+     - 6.55 mW
+     - 1.09 mW
+   * - standard cells
+     - 51.12 mW
+     - 18.80 mW
+     - 1.45 mW
+   * - SRAM read-data nets, switching
+     - 5.85 mW
+     - 0.38 mW
+     - 0.00 mW
+   * - SRAMs (estimate)
+     - 84.00 mW
+     - 73.84 mW
+     - 5.60 mW
+   * - total
+     - 140.97 mW
+     - 93.01 mW
+     - 7.05 mW
+   * - power density
+     - 1,676 mW/mm2
+     - 1,106 mW/mm2
+     - 84 mW/mm2
+   * - energy per lookup
+     - 141.0 pJ
+     - 93.0 pJ
+     - no lookups
+   * - idle standard cells over the workload's (at most 15%)
+     -
+     -
+     - 7.74%
+   * - flops behind clock gates (at least 95%)
+     -
+     -
+     - 96.65% (7,062 of 7,307)
 
-The virus SRAM figure is each macro's Liberty power plus 3.18 mW, which brings an SRAM read every cycle to the specification's 6 mW.
-The workload and idle SRAM figures are the Liberty power alone, and the specification's count of 0.4 mW for a deselected SRAM would put idle at 5.6 mW for the 14 macros.
-Idle standard-cell power is 7.76% of the sustained workload's, against the limit of 15%.
+The table comes from make power-report on the tenth run's database (6_final.odb with its 6_final.spef, propagated clocks, TT Liberty), which also writes it as rst and csv to build/handoff/power.
+Every pin takes its activity from a zero-delay simulation of the bench run on the final netlist, over the window that the bench prints.
+The clock tree row holds the buffers, inverters and clock gates on clock nets, and the four rows above standard cells add up to it.
+The SRAMs count as the specification counts them, 6 mW for each cycle in which an SRAM is read and 0.4 mW for each cycle in which it is deselected, so that row and the totals are estimates.
+The read-data nets (the rd_out wires and the read-data registers' D pins) are driven by the SRAMs, and their switching comes on top of the 6 mW.
+The share of gated flops is taken by scripts/check_gating.py on 6_final.odb.
+Energy per lookup is the total over 1 G lookups/s, and the power density is taken over the die of 84,131.56 um2.
+
+Sign-off's power check on the same virus window gives 141.0 mW, with the same 51.12 mW of standard cells and 5.85 mW on the read-data nets.
+It counts each SRAM at its Liberty power plus 3.18 mW, which is 6.0 mW for an SRAM read every cycle.
+
+The kit's fakeram7_256x256 Liberty gives rd_out a clock-to-output arc only.
+OpenSTA propagates activity across no such arc, so with that view it applies no VCD or SAIF activity to rd_out or to the pins on the same nets, although report_activity_annotation counts them as annotated.
+A chip-level power run on the virus activity (make virus-activity) should therefore read the SRAM view with that arc made combinational, as our scripts do, or the read-data nets will count as idle.
+
 At the virus power a copy draws about 200 mA on each rail, 16.8 mA per bump pin on average, and the 16 copies draw 2.26 W (estimate).
 
 .. list-table:: Static IR drop, fed at the bump pins

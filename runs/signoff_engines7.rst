@@ -293,6 +293,8 @@ Maps: runs/ir_virus125_vdd_engines7.png and runs/ir_virus125_vss_engines7.png (b
 Power at TT
 -----------
 
+The table below is superseded by the power table in *ACL slice integration notes*, Supply and IR drop, which make power-report gives on the tenth run's database.
+
 make power-report on the ECO's database (flow/results 6_final.odb with its 6_final.spef), zero-delay activity of the bench runs on the routed netlist. The SRAMs are counted at the specification's 6 mW when read and 0.4 mW when deselected, from the reads in each window, and are estimates; sign-off's own figure for the virus (139.7 mW) counts them at Liberty plus the added macro power and includes the rd_out nets, whose activity our script's VCD reader leaves out (0.84 mW of register D-pin power and 5.83 mW of rd_out switching).
 
 .. list-table:: Power at TT, routed netlist with extracted parasitics

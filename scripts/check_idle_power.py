@@ -83,7 +83,7 @@ def require_file(path):
 
 
 # KIT VIEWS
-def liberty_files(folder):
+def liberty_files(folder, kit_sram=False):
     os.makedirs(folder, exist_ok=True)
     files = []
     for group in LIBRARY_GROUPS:
@@ -99,7 +99,32 @@ def liberty_files(folder):
             else:
                 shutil.copyfile(source, target)
             files.append(target)
-    files.append(require_file(f"{PLATFORM}/lib/NLDM/fakeram7_256x256.lib"))
+
+    # OpenSTA propagates activity across no clock-to-output arc, and the SRAM
+    # has no function or state in Liberty, so with the kit's view report_power
+    # takes rd_out and the read-data registers' D pins as idle, although
+    # report_activity_annotation counts them as annotated. The copy read here
+    # makes the clk to rd_out arc combinational, with the same tables. These
+    # sessions time nothing.
+    sram = require_file(f"{PLATFORM}/lib/NLDM/{SRAM_MASTER}.lib")
+    if kit_sram:
+        files.append(sram)
+        return files
+    with open(sram) as handle:
+        text = handle.read()
+    bus = re.search(r"^\s*bus\s*\(\s*rd_out\s*\)\s*\{", text, re.M)
+    if bus is None:
+        fail(f"no rd_out bus in {sram}")
+    end = text.find("pin(", bus.end())
+    end = len(text) if end < 0 else end
+    body = text[bus.end():end]
+    if re.findall(r"timing_type\s*:\s*(\w+)", body) != ["rising_edge"]:
+        fail(f"rd_out of {sram} has not exactly one arc, from the clock")
+    body = re.sub(r"timing_type\s*:\s*rising_edge", "timing_type : combinational", body)
+    target = os.path.join(folder, f"{SRAM_MASTER}.lib")
+    with open(target, "w") as handle:
+        handle.write(text[:bus.end()] + body + text[end:])
+    files.append(target)
     return files
 
 
@@ -551,6 +576,17 @@ def power(folder, name, vcd, arguments, libraries):
         fail(f"no annotation count in {log}")
     share = 100.0 * int(annotated.group(1)) / max(int(annotated.group(1)) + int(unannotated.group(1)), 1)
 
+    # APPLIED ACTIVITY
+    origins = {origin: int(count) for origin, count in re.findall(r"^POWER origin (\S+) (\d+)$", text, re.M)}
+    examples = re.search(r"^POWER without_vcd(.*)$", text, re.M)
+    if not origins.get("vcd") or examples is None:
+        fail(f"no count of pins with activity from the VCD in {log}")
+    without = sum(count for origin, count in origins.items() if origin not in ("vcd", "clock"))
+    if without > 0:
+        fail(f"{without} pins take no activity from the VCD in report_power ("
+             + ", ".join(f"{count} {origin}" for origin, count in sorted(origins.items()) if origin not in ("vcd", "clock"))
+             + f"), e.g. {examples.group(1).strip()}, see {log}")
+
     groups = {}
     for line in text.splitlines():
         match = re.match(r"^(Sequential|Combinational|Clock|Macro|Pad|Total)\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)", line)
@@ -564,7 +600,7 @@ def power(folder, name, vcd, arguments, libraries):
         fail(f"report_power gave no {', '.join(missing)} row, see {log}")
     cells = sum(groups[group][3] for group in CELL_GROUPS)
     return {"cells": cells, "macro": groups["Macro"][3], "total": groups["Total"][3],
-            "annotated": share, "parasitics": parasitics.group(1), "log": log}
+            "annotated": share, "origins": origins, "parasitics": parasitics.group(1), "log": log}
 
 
 def main():
@@ -576,6 +612,8 @@ def main():
     parser.add_argument("--out", default="build/checks/idle_power")
     parser.add_argument("--max-pct", type=float, default=15.0)
     parser.add_argument("--threads", type=int, default=THREADS)
+    parser.add_argument("--kit-sram-liberty", action="store_true",
+                        help="analyse with the kit's SRAM Liberty as it stands, whose read data takes no VCD activity")
     arguments = parser.parse_args()
 
     for tool in ("verilator", "yosys", "openroad"):
@@ -596,7 +634,7 @@ def main():
     arguments.netlist = os.path.abspath(arguments.netlist)
 
     # MODELS AND BUILD
-    libraries = liberty_files(os.path.join(arguments.out, "lib"))
+    libraries = liberty_files(os.path.join(arguments.out, "lib"), arguments.kit_sram_liberty)
     models = cell_models(os.path.join(arguments.out, "models"), libraries)
     binary = build(arguments.out, arguments.netlist, models, arguments.threads)
 
@@ -619,7 +657,8 @@ def main():
         result = results[test]
         print(f"{test:8s} {start:9.1f} to {end:9.1f} ns  standard cells {result['cells'] * 1e3:8.3f} mW  "
               f"macros {result['macro'] * 1e3:8.3f} mW  total {result['total'] * 1e3:8.3f} mW  "
-              f"pins annotated {result['annotated']:5.1f}%  parasitics {result['parasitics']}")
+              f"pins annotated {result['annotated']:5.1f}%, {result['origins']['vcd']} with VCD activity  "
+              f"parasitics {result['parasitics']}")
 
     for test, result in results.items():
         if result["annotated"] < MIN_ANNOTATED_PCT:

@@ -41,8 +41,11 @@ proc all_placed {} {
   return 1
 }
 
+# An extracted database has its clock tree, so its clocks are propagated and
+# every clock pin takes the slew of its own tree.
 if {[info exists ::env(POWER_SPEF)] && $::env(POWER_SPEF) ne ""} {
   read_spef $::env(POWER_SPEF)
+  set_propagated_clock [all_clocks]
   puts "POWER parasitics spef"
 } elseif {$from_db && [all_placed]} {
   source $::env(PLATFORM_DIR)/setRC.tcl
@@ -55,6 +58,27 @@ if {[info exists ::env(POWER_SPEF)] && $::env(POWER_SPEF) ne ""} {
 # ACTIVITY
 read_vcd -scope $::env(POWER_SCOPE) $::env(POWER_VCD)
 report_activity_annotation
+
+# report_activity_annotation counts the pins that the VCD names, not the
+# activity that report_power then uses, so the origin of each pin's activity
+# is counted as well. The clock trunk ahead of the clock gates keeps the
+# activity of its SDC clock (origin clock).
+set origins [dict create]
+set without_vcd {}
+foreach pin [get_pins -hierarchical *] {
+  if {[get_property $pin direction] in {power ground}} {
+    continue
+  }
+  set origin [lindex [get_property $pin activity] 2]
+  dict incr origins $origin
+  if {$origin ni {vcd clock} && [llength $without_vcd] < 5} {
+    lappend without_vcd [get_full_name $pin]
+  }
+}
+dict for {origin count} $origins {
+  puts "POWER origin $origin $count"
+}
+puts "POWER without_vcd [join $without_vcd { }]"
 
 # POWER
 report_power -digits 6

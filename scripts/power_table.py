@@ -1,4 +1,5 @@
 import argparse
+import csv
 import os
 import re
 import shutil
@@ -14,7 +15,6 @@ import check_idle_power as idle  # noqa: E402
 LABEL = "POWER TABLE"
 ACTIVITIES = [("virus", "virus"), ("workload", "workload"), ("idle", "idle")]
 GROUPS = ["Sequential", "Combinational", "Clock", "Macro", "Pad", "Total"]
-CELL_GROUPS = ["Sequential", "Combinational", "Clock"]
 DIE_MM2 = 84131.56e-6
 LOOKUP_GHZ = 1.0
 SRAM_READ_MW = 6.0          # estimate from the specification
@@ -34,6 +34,10 @@ idle.sram_verdict = True
 
 
 # POWER GROUPS
+# The logic and flop columns hold the sequential and combinational groups, the
+# clock tree column the whole clock group, so the four add up to the standard
+# cells. The SRAMs drive only rd_out, so the macro group's switching is that of
+# the read-data nets.
 def power_groups(log):
     with open(log) as handle:
         text = handle.read()
@@ -48,9 +52,12 @@ def power_groups(log):
     missing = [group for group in GROUPS if group not in groups]
     if missing:
         fail(f"no {', '.join(missing)} row in {log}")
-    cells = [sum(groups[group][column] for group in CELL_GROUPS) for column in range(4)]
-    return {"internal": cells[0], "switching": cells[1], "leakage": cells[2], "cells": cells[3],
-            "clock": groups["Clock"][3], "liberty_macro": groups["Macro"][3]}
+    if groups["Pad"][3] != 0.0:
+        fail(f"pad power {groups['Pad'][3]} mW in {log}, the block has no pads")
+    logic = [groups["Sequential"][column] + groups["Combinational"][column] for column in range(4)]
+    return {"internal": logic[0], "switching": logic[1], "leakage": logic[2], "clock": groups["Clock"][3],
+            "cells": logic[3] + groups["Clock"][3], "read_bus": groups["Macro"][1],
+            "liberty_macro": groups["Macro"][0] + groups["Macro"][2]}
 
 
 # SRAM READS
@@ -136,10 +143,10 @@ def gated_share(odb, folder):
 
 # TABLE
 def list_table(title, header, rows):
-    lines = [f".. list-table:: {title}", "   :header-rows: 1", ""]
+    lines = [f".. list-table:: {title}", "   :header-rows: 1", "   :stub-columns: 1", ""]
     for row in [header] + rows:
         lines.append(f"   * - {row[0]}")
-        lines += [f"     - {cell}" for cell in row[1:]]
+        lines += [f"     - {cell}" if cell else "     -" for cell in row[1:]]
     return lines
 
 
@@ -190,11 +197,13 @@ def main():
             fail(f"run {test}: {max(reads)} reads in a window of {cycles} cycles")
         shares = [min(count / cycles, 1.0) for count in reads]
         sram_mw = sum(SRAM_READ_MW * share + SRAM_DESELECTED_MW * (1.0 - share) for share in shares)
+        total = groups["cells"] + groups["read_bus"] + sram_mw
         print(f"{test:8s} {start:9.1f} to {end:9.1f} ns  standard cells {groups['cells']:8.3f} mW  "
-              f"SRAM reads {sum(reads):6d} of {len(srams) * cycles}  SRAMs {sram_mw:7.3f} mW (estimate)  "
-              f"total {groups['cells'] + sram_mw:8.3f} mW")
-        return dict(groups, start=start, end=end, cycles=cycles, reads=sum(reads), sram=sram_mw,
-                    total=groups["cells"] + sram_mw, rate=rate, annotated=result["annotated"])
+              f"read-data nets {groups['read_bus']:6.3f} mW  SRAM reads {sum(reads):6d} of {len(srams) * cycles}  "
+              f"SRAMs {sram_mw:7.3f} mW (estimate)  total {total:8.3f} mW  "
+              f"{result['origins']['vcd']} pins with VCD activity")
+        return dict(groups, start=start, end=end, cycles=cycles, reads=sum(reads), sram=sram_mw, total=total,
+                    rate=rate, annotated=result["annotated"])
 
     with ThreadPoolExecutor(max_workers=1) as pool:
         gating = pool.submit(gated_share, arguments.odb, work)
@@ -216,42 +225,72 @@ def main():
     if results["workload"]["cells"] <= 0.0:
         fail("the workload gave no standard-cell power")
     idle_pct = 100.0 * results["idle"]["cells"] / results["workload"]["cells"]
-    names = {"virus": "virus (+test=virus)", "workload": "sustained workload", "idle": "idle, no keys, ring quiet"}
-    rows = []
-    for test, _ in ACTIVITIES:
-        result = results[test]
-        energy = f"{result['total'] / (result['rate'] * LOOKUP_GHZ):.1f}" if result["rate"] > 0 else "no lookups"
-        rows.append([names[test], f"{result['start']:.1f} to {result['end']:.1f}",
-                     f"{result['total']:.2f}", f"{result['cells']:.2f}", f"{result['internal']:.2f}",
-                     f"{result['switching']:.2f}", f"{result['leakage']:.3f}", f"{result['clock']:.2f}",
-                     f"{result['sram']:.2f} ({100.0 * result['reads'] / (len(srams) * result['cycles']):.1f}% read)",
-                     f"{result['total'] / DIE_MM2:.0f}", energy])
-    header = ["activity", "window (ns)", "total (mW)", "standard cells (mW)", "internal (mW)", "switching (mW)",
-              "leakage (mW)", "clock tree (mW)", "SRAMs, estimate (mW)", "mW/mm2", "pJ per lookup"]
-    lines = list_table("Power at TT, routed netlist with extracted parasitics", header, rows)
-    lines += [""] + list_table("Idle and gating targets", ["target", "limit", "result"], [
-        ["idle standard-cell power over the sustained workload's", f"at most {IDLE_MAX_PCT:g}%",
+    tests = [test for test, _ in ACTIVITIES]
+
+    def row(label, value):
+        return [label] + [value(results[test]) for test in tests]
+
+    def per_lookup(result):
+        return f"{result['total'] / (result['rate'] * LOOKUP_GHZ):.1f}" if result["rate"] > 0 else "no lookups"
+
+    header = ["TT, 0.7 V, 25 C", "virus", "sustained workload", "idle"]
+    rows = [
+        row("window (ns)", lambda result: f"{result['start']:.1f} to {result['end']:.1f}"),
+        row("lookups per cycle", lambda result: f"{result['rate']:.2f}"),
+        row("SRAM cycles with a read", lambda result: f"{100.0 * result['reads'] / (len(srams) * result['cycles']):.1f}%"),
+        row("logic and flops, internal (mW)", lambda result: f"{result['internal']:.2f}"),
+        row("logic and flops, switching (mW)", lambda result: f"{result['switching']:.2f}"),
+        row("logic and flops, leakage (mW)", lambda result: f"{result['leakage']:.3f}"),
+        row("clock tree (mW)", lambda result: f"{result['clock']:.2f}"),
+        row("standard cells (mW)", lambda result: f"{result['cells']:.2f}"),
+        row("SRAM read-data nets, switching (mW)", lambda result: f"{result['read_bus']:.2f}"),
+        row("SRAMs, estimate (mW)", lambda result: f"{result['sram']:.2f}"),
+        row("total (mW)", lambda result: f"{result['total']:.2f}"),
+        row("power density (mW/mm2)", lambda result: f"{result['total'] / DIE_MM2:.0f}"),
+        row("energy per lookup (pJ)", per_lookup),
+        [f"idle standard cells over the workload's (at most {IDLE_MAX_PCT:g}%)", "", "",
          f"{idle_pct:.2f}% ({results['idle']['cells']:.3f} of {results['workload']['cells']:.3f} mW)"],
-        ["flops behind clock gates", f"at least {GATED_MIN_PCT:g}%", f"{gated:.2f}% ({behind} of {flops})"],
-    ])
+        [f"flops behind clock gates (at least {GATED_MIN_PCT:g}%)", "", "", f"{gated:.2f}% ({behind} of {flops})"],
+    ]
+    lines = list_table("Power of one copy, routed netlist with extracted parasitics", header, rows)
     lines += ["",
-              f"Database {arguments.odb} with {arguments.spef}, constraints {arguments.sdc}, TT Liberty.",
+              f"Database {arguments.odb} with {arguments.spef}, constraints {arguments.sdc}, propagated clocks, "
+              f"TT Liberty.",
+              "Activity of every pin from zero-delay simulation of the bench runs on the final netlist, "
+              "window as printed by the bench.",
               f"SRAMs count {SRAM_READ_MW:g} mW for each cycle read and {SRAM_DESELECTED_MW:g} mW for each cycle "
-              f"deselected, from the specification (estimate). Reads are the rising edges of each SRAM clock with "
-              f"ce_in high, over {len(srams)} SRAMs.",
-              "The internal, switching and leakage columns add up to the standard cells, and the clock tree "
-              "(buffers, inverters and clock gates on clock nets) is part of them.",
-              "The VCD leaves the SRAMs' bus pins unannotated, so the switching of the rd_out nets is in neither "
-              "column. Sign-off's power check counts it with the SRAMs, on top of their 6 mW.",
-              f"The kit's Liberty SRAM figures, left out of the totals: "
-              + ", ".join(f"{test} {results[test]['liberty_macro']:.2f} mW" for test, _ in ACTIVITIES) + ".",
-              f"Die {DIE_MM2 * 1e6:,.2f} um2, and energy per lookup at {LOOKUP_GHZ:g} G lookups/s times the "
-              f"bench's lookups per cycle."]
+              f"deselected (estimate). Reads are the rising edges of each SRAM clock with ce_in high, over "
+              f"{len(srams)} SRAMs.",
+              "The clock tree holds the buffers, inverters and clock gates on clock nets.",
+              "The SRAM read-data nets are the rd_out wires and the read-data registers' D pins, which the SRAMs "
+              "drive.",
+              "The kit's Liberty SRAM power, left out of the totals: "
+              + ", ".join(f"{test} {results[test]['liberty_macro']:.2f} mW" for test in tests) + ".",
+              f"Die {DIE_MM2 * 1e6:,.2f} um2. Energy per lookup at {LOOKUP_GHZ:g} G lookups/s times the "
+              f"bench's lookups per cycle.",
+              f"Flops behind clock gates from scripts/check_gating.py on {arguments.odb}."]
     table = os.path.join(arguments.out, "power_table.rst")
     with open(table, "w") as handle:
         handle.write("\n".join(lines) + "\n")
+    table_csv = os.path.join(arguments.out, "power_table.csv")
+    with open(table_csv, "w", newline="") as handle:
+        writer = csv.writer(handle)
+        writer.writerow(["quantity", *tests])
+        writer.writerow(["window_start_ns", *(results[test]["start"] for test in tests)])
+        writer.writerow(["window_end_ns", *(results[test]["end"] for test in tests)])
+        writer.writerow(["lookups_per_cycle", *(f"{results[test]['rate']:.4f}" for test in tests)])
+        writer.writerow(["sram_read_pct",
+                         *(f"{100.0 * results[test]['reads'] / (len(srams) * results[test]['cycles']):.2f}"
+                           for test in tests)])
+        for key in ("internal", "switching", "leakage", "clock", "cells", "read_bus", "sram", "total"):
+            writer.writerow([f"{key}_mw", *(f"{results[test][key]:.4f}" for test in tests)])
+        writer.writerow(["mw_per_mm2", *(f"{results[test]['total'] / DIE_MM2:.1f}" for test in tests)])
+        writer.writerow(["pj_per_lookup", *(per_lookup(results[test]) if results[test]["rate"] > 0 else ""
+                                            for test in tests)])
+        writer.writerow(["idle_over_workload_cells_pct", "", "", f"{idle_pct:.3f}"])
+        writer.writerow(["gated_flops_pct", "", "", f"{gated:.3f}"])
     print("\n".join(lines))
-    print(f"table {table}, {time.time() - started:.0f} s")
+    print(f"tables {table} and {table_csv}, {time.time() - started:.0f} s")
 
     # VERDICT
     missed = []
@@ -261,9 +300,9 @@ def main():
         missed.append(f"gated flops {gated:.2f}% (at least {GATED_MIN_PCT:g}%)")
     if missed:
         fail(", ".join(missed))
-    print(f"{LABEL} PASS: virus {results['virus']['total']:.2f} mW, workload {results['workload']['total']:.2f} mW, "
-          f"idle {results['idle']['total']:.2f} mW; idle {idle_pct:.2f}% of the workload's standard-cell power, "
-          f"{gated:.2f}% of flops gated")
+    print(f"{LABEL} PASS: virus {results['virus']['total']:.2f} mW ({results['virus']['cells']:.2f} mW standard "
+          f"cells), workload {results['workload']['total']:.2f} mW, idle {results['idle']['total']:.2f} mW; idle "
+          f"{idle_pct:.2f}% of the workload's standard-cell power, {gated:.2f}% of flops gated")
 
 
 if __name__ == "__main__":

@@ -2,7 +2,6 @@ import argparse
 import os
 import re
 import shutil
-import subprocess
 import sys
 import time
 
@@ -20,78 +19,6 @@ def fail(message):
 # check_idle_power stops through its own fail(), which prints its own labels.
 idle.LABEL = LABEL
 idle.sram_verdict = True
-
-
-# SRAM READ BUSES
-# OpenSTA's VCD reader leaves each SRAM's rd_out pins, and the D pins of the
-# read-data registers on the same nets, without activity, although the dump
-# holds their waveforms. Their activity is therefore counted here from the
-# SRAM model's rd_out vector, with grep picking out its lines from the dump.
-def bus_activity(vcd, srams, start_ns, end_ns, table):
-    scopes = []
-    codes = {}
-    wanted = {f"{idle.SCOPE}/{instance}" for instance, _ in srams}
-    scale = None
-    with open(vcd) as reader:
-        for line in reader:
-            words = line.split()
-            if not words:
-                continue
-            if words[0] == "$timescale":
-                match = re.match(r"^\$timescale\s+(\d+)\s*(fs|ps|ns)\s*\$end$", line.strip())
-                if match is None:
-                    fail(f"unparsed line in {vcd}: {line.strip()}")
-                scale = int(match.group(1)) * {"fs": 1e-6, "ps": 1e-3, "ns": 1.0}[match.group(2)]
-            elif words[0] == "$scope":
-                scopes.append(words[2])
-            elif words[0] == "$upscope":
-                scopes.pop()
-            elif words[0] == "$var" and words[4] == "rd_out" and "/".join(scopes) in wanted:
-                if words[5] != "[255:0]" or words[2] != "256":
-                    fail(f"unparsed line in {vcd}: {line.strip()}")
-                codes[words[3]] = scopes[-1]
-            elif words[0] == "$enddefinitions":
-                break
-    if scale is None or len(codes) != len(srams):
-        fail(f"{vcd} declares rd_out for {len(codes)} of {len(srams)} SRAMs")
-
-    grep = idle.grep_dump(vcd, codes, os.path.join(os.path.dirname(table), "bus_codes.txt"), scalars=False)
-    if grep.returncode != 0:
-        fail(f"no rd_out change in {vcd}")
-
-    first = round(start_ns / scale)
-    last = round(end_ns / scale)
-    state = {code: {"value": None, "since": first, "high": [0] * 256, "toggles": [0] * 256} for code in codes}
-    now = None
-    for line in grep.stdout.splitlines():
-        if line.startswith("#"):
-            now = int(line[1:])
-            continue
-        if now is None:
-            fail(f"a value before the first time in {vcd}")
-        digits, code = line[1:].split()
-        digits = digits.lower().rjust(256, "0" if digits[0] == "1" else digits[0])
-        bus = state[code]
-        if bus["value"] is not None:
-            for bit, (old, new) in enumerate(zip(bus["value"], digits)):
-                if old == "1":
-                    bus["high"][bit] += now - bus["since"]
-                if old != new and old in "01" and new in "01":
-                    bus["toggles"][bit] += 1
-        bus["value"] = digits
-        bus["since"] = now
-    with open(table, "w") as handle:
-        for code, instance in codes.items():
-            bus = state[code]
-            if bus["value"] is None:
-                fail(f"rd_out of {instance} has no value in {vcd}")
-            for bit, old in enumerate(bus["value"]):
-                if old == "1":
-                    bus["high"][bit] += last - bus["since"]
-                index = 255 - bit
-                high_ps = round(bus["high"][bit] * scale * 1000.0)
-                handle.write(f"{instance}/rd_out[{index}] {high_ps} {bus['toggles'][bit]}\n")
-    return 256 * len(codes)
 
 
 # SAIF FROM THE ANNOTATED PINS
@@ -121,29 +48,6 @@ proc saif_entry {name high toggles} {
 proc counts {activity} {
   lassign $activity density duty
   return [list [expr {round($duty * $::duration)}] [expr {round($density * $::duration * 1e-12)}]]
-}
-
-# Pins that the VCD left without activity take that of an SRAM read-bus pin on
-# their net, counted from the dump. In a simulation without delays every pin
-# of a net has the net's waveform.
-set bus [dict create]
-set table [open $::env(POWER_BUS)]
-while {[gets $table line] >= 0} {
-  dict set bus [lindex $line 0] [lrange $line 1 2]
-}
-close $table
-proc bus_activity {pin} {
-  set name [get_full_name $pin]
-  if {[dict exists $::bus $name]} {
-    return [dict get $::bus $name]
-  }
-  foreach other [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin]] {
-    set name [get_full_name $other]
-    if {[dict exists $::bus $name]} {
-      return [dict get $::bus $name]
-    }
-  }
-  return ""
 }
 
 set out [open $::env(POWER_SAIF) w]
@@ -176,19 +80,9 @@ foreach inst [get_cells *] {
       continue
     }
     set activity [get_property $pin activity]
-    set origin [lindex $activity 2]
     set written [counts $activity]
-    if {$origin eq "unknown"} {
-      set from_bus [bus_activity $pin]
-      if {$from_bus ne ""} {
-        set origin bus
-        set written $from_bus
-      }
-    }
-    dict incr origins $origin
-    if {$origin ne "bus"} {
-      dict set expected $pin $written
-    }
+    dict incr origins [lindex $activity 2]
+    dict set expected $pin $written
     lappend entries "  [saif_entry [get_property $pin lib_pin_name] {*}$written]"
   }
   if {[llength $entries]} {
@@ -206,9 +100,7 @@ puts "ACTIVITY saif"
 report_activity_annotation
 report_power -digits 6
 
-# Every pin read back from the SAIF must hold what was written for it. The
-# read-bus pins are left out, because OpenSTA keeps no activity on them from
-# either file.
+# Every pin read back from the SAIF must hold what was written for it.
 set compared 0
 set differ 0
 dict for {pin written} $expected {
@@ -226,12 +118,12 @@ puts "ROUND TRIP $compared $differ"
 """
 
 
-def annotate(folder, odb, sdc, libraries, vcd, saif, bus, duration_ps, threads):
+def annotate(folder, odb, sdc, libraries, vcd, saif, duration_ps, threads):
     script = os.path.join(folder, "saif.tcl")
     with open(script, "w") as handle:
         handle.write(SAIF)
     env = dict(os.environ, POWER_LIBS=" ".join(libraries), POWER_ODB=odb, POWER_SDC=sdc, POWER_SCOPE=idle.SCOPE,
-               POWER_SAIF=saif, POWER_VCD=vcd, POWER_BUS=bus, POWER_DURATION_PS=str(duration_ps))
+               POWER_SAIF=saif, POWER_VCD=vcd, POWER_DURATION_PS=str(duration_ps))
     log = os.path.join(folder, "saif.log")
     text = idle.run(["openroad", "-exit", "-no_init", "-no_splash", "-threads", str(threads), script],
                     log, idle.POWER_SECONDS, env)
@@ -291,16 +183,16 @@ def main():
     # SAIF
     saif = os.path.join(arguments.out, "virus.saif")
     duration_ps = round(1000.0 * (end - start))
-    bus = os.path.join(work, "read_bus.txt")
-    bus_activity(final_vcd, idle.sram_nets(netlist), start, end, bus)
-    figures, origins, log = annotate(work, arguments.odb, arguments.sdc, libraries, final_vcd, saif, bus, duration_ps,
+    figures, origins, log = annotate(work, arguments.odb, arguments.sdc, libraries, final_vcd, saif, duration_ps,
                                      arguments.threads)
     vcd_pins, vcd_left, vcd_watts = figures["vcd"]
     saif_pins, saif_left, saif_watts = figures["saif"]
     if vcd_left > 0.05 * (vcd_pins + vcd_left):
         fail(f"the VCD leaves {vcd_left} of {vcd_pins + vcd_left} pins unannotated, see {log}")
-    if origins.get("unknown", 0) > 0:
-        fail(f"{origins['unknown']} pins have no activity from the VCD or the read buses, see {log}")
+    without = {origin: count for origin, count in origins.items() if origin not in ("vcd", "clock")}
+    if without:
+        fail(f"{sum(without.values())} pins have no activity from the VCD ("
+             + ", ".join(f"{count} {origin}" for origin, count in sorted(without.items())) + f"), see {log}")
 
     print(f"window {start:.1f} to {end:.1f} ns of the run +test=virus, core_clk at 1.0 ns")
     print(f"vcd  {final_vcd} ({os.path.getsize(final_vcd) >> 20} MB), scope {idle.SCOPE}")
@@ -308,7 +200,7 @@ def main():
           + ", ".join(f"{count} from {origin}" for origin, count in sorted(origins.items())) + f"), scope {idle.SCOPE}")
     print(f"netlist {os.path.join(arguments.out, 'acl_slice.v')} (written from {arguments.odb})")
     print(f"power without parasitics at TT: {vcd_watts * 1e3:.3f} mW from the VCD, {saif_watts * 1e3:.3f} mW from "
-          f"the SAIF read back; OpenSTA keeps no activity on the {origins.get('bus', 0)} read-bus pins from either")
+          f"the SAIF read back")
     print(f"{LABEL} PASS: virus window {start:.1f} to {end:.1f} ns, {time.time() - started:.0f} s")
 
 
