@@ -521,7 +521,7 @@ A session with both corners loaded would give the fast model the slow clock-to-o
      - the abstract (outline, signal pins on M4 and M5, bump pins on M9, obstructions), written in the SS session
    * - Liberty, late
      - SS (0.63 V, 100 C), FF (0.77 V, 0 C)
-     - acl_slice_slow.lib and acl_slice_fast.lib, a timing model of each corner with the latest clock-to-output and output slew, for max paths, written from constraints without port drivers, with propagated clocks and the extracted parasitics
+     - acl_slice_slow.lib and acl_slice_fast.lib, a timing model of each corner with the latest clock-to-output and output slew, for max paths, and setup and hold against the input transition, written from constraints without port drivers, with propagated clocks and the extracted parasitics
    * - Liberty, early
      - SS, FF
      - acl_slice_slow_early.lib and acl_slice_fast_early.lib, the same model with the earliest clock-to-output and output slew, for min paths, written in the same session
@@ -538,9 +538,19 @@ A session with both corners loaded would give the fast model the slow clock-to-o
 The Liberty views are written without the driving cell on the ports, because the model writer adds the clock port's driver to every arc and would make hold at the chip level look better than flat timing.
 The model writer's own setup and hold values set the derates aside and were up to 35 ps optimistic at SS, and its clock-to-output lumped the output wire's capacitance and missed its resistance (up to 30 ps off).
 The models therefore keep the writer's structure and take their values from the flat routed block.
-Setup and hold are measured with the block's 5% derates, and the early model carries the same values as the late one.
+
+Setup and hold of every data input are tables against the transition at the input pin, because the path behind a slow edge is slower.
+In the slow model, for example, hold at ring_in_data[25] falls by 21 to 34 ps from a 5 ps edge to a 300 ps edge, and setup rises by 24 to 39 ps.
+The session measures each table on the flat block with the block's 5% derates, with set_input_transition on every data input at each index point in turn.
+The index points are 5, 10, 20, 40, 80, 160 and 320 ps, the kit's own transition axis, so the tables bend where the tables of the first gate behind the pin bend.
+The last point is the kit's 320 ps slew limit, above the 292 ps that the ring hop between two copies gives at a model pin (see `Two copies at the top`_).
+OpenSTA reads the tables at the transition that it computes at the model's pin, linearly between index points and extrapolated beyond them.
+The early model carries the same tables as the late one.
+Only the setup arcs of core_rst_n and ring_rst_n keep the writer's scalar values, because their paths end on the 1 ns bound (see `Resets`_).
+
 Clock-to-output and output slew are measured with the derates switched off, at each table load, along the latest path to each output for the late model and along the earliest for the early model.
-The output pins carry no capacitance of their own, since the tables are indexed by the load that the chip puts on the pin, and setup and hold are scalars taken at an ideal input edge (see `Clocks and modes`_).
+The output pins carry no capacitance of their own, since the tables are indexed by the load that the chip puts on the pin.
+An input pin keeps the capacitance that the writer gives it, which lumps the port wire and the first gate together (up to 25.3 fF on ring_in_data[13]).
 The hand-off SDC files (one for each mode and corner) carry the port budgets as plain delays against the clock ports, shifted by the mean register arrival that the session measured without port drivers, and the exceptions with their reasons; they need no helper file.
 
 Reading the timing models
@@ -607,10 +617,15 @@ Checks of the views
 Two checks hold the views.
 Our view check (make check-views) times the flat routed block at each corner and compares every port arc of the Liberty models with it, within 5 ps or 2%.
 It reads each pair as the chip does, so the late model's clock-to-output and setup are held to the flat block's latest paths and the early model's clock-to-output and hold to its earliest.
+Setup and hold are compared at every index point of the tables and at 30, 120 and 240 ps between them, with the same transition set on every data input of the flat block and of the model.
+An input arc that the flat block has must be a table against the input transition in the model.
 It also requires the early model to match the late one in everything but clock-to-output and output slew, and its clock-to-output to be no later than the late one at any table load.
 Further, it checks the abstract's pins and obstructions against the database and that the hand-off SDC reads without the sign-off helper.
 On the tenth run's database the worst difference between a model and the flat block was 0.35 ps at SS and 0.10 ps at FF for the latest paths, and 0.33 ps at SS and 0.07 ps at FF for the earliest.
-Its setup and hold values come from the same measurement as the model's, so for those arcs it shows that the model carries the flat figures, not a separate characterization; the clock-to-output comparison uses another session and interpolated loads.
+Between index points setup and hold were within 0.81 ps at SS and 0.48 ps at FF, both on setup at ring_in_data[31] at 120 ps.
+At the index points the flat setup and hold come from the same measurement as the model's, so there the check shows only that the model carries the flat figures.
+Between them it tests the interpolation, and the clock-to-output comparison uses another session and interpolated loads.
+make check-views-fault also gives the check slow models whose tables keep their 5 ps value at every transition, as a model taken at an ideal edge would, and the check fails on them, for example with "FAIL slow hold ring_in_data[0] fall against ring_clk at 240 ps: model 243.6 ps, flat 214.7 ps".
 Sign-off's rebuilt check holds the committed views, the early models included, to the ones that make views builds afresh, with Liberty figures within 1% or 0.5 ps.
 Our view check lets a model differ from flat timing by 5 ps or 2%, whichever is larger.
 At FF that is 5.0 ps on the hold arcs and up to 8.4 ps on the earliest clock-to-output, and chip-level hold at the slice's ports should keep that margin beyond what the views show, although the models came far closer.
@@ -664,16 +679,16 @@ OpenSTA also stops the clock at every clock gate while scan_en is high, and in a
      - ring_in_* of B (34)
      - setup
      - 8,773.3
-     - 8,780.9
-     - +24.3 (ring_in_data[25])
+     - 8,772.4
+     - -12.7 (ring_in_data[5])
      - 0
    * - SS
      - ring_in_* of B (34)
      - hold
      - 298.4
-     - 289.6
-     - -31.3 (ring_in_data[25])
-     - 12
+     - 301.7
+     - +13.7 (ring_in_data[5])
+     - 11
    * - SS
      - key_ready (2)
      - setup
@@ -706,16 +721,16 @@ OpenSTA also stops the clock at every clock gate while scan_en is high, and in a
      - ring_in_* of B (34)
      - setup
      - 9,171.0
-     - 9,176.1
-     - +24.7 (ring_in_data[25])
+     - 9,171.0
+     - -10.0 (ring_in_data[5])
      - 0
    * - FF
      - ring_in_* of B (34)
      - hold
      - 171.1
-     - 166.9
-     - -14.1 (ring_in_data[30])
-     - 3
+     - 172.4
+     - +9.2 (ring_in_data[5])
+     - 17
    * - FF
      - key_ready (2)
      - setup
@@ -748,14 +763,29 @@ OpenSTA also stops the clock at every clock gate while scan_en is high, and in a
 key_ready and result_* agree within 1 ps at both corners, for setup and for hold.
 Read as the early model, the late one reads hold at key_ready 66.2 ps too high at SS, and make check-two-copy-fault fails on it.
 
-The ring hop does not agree, and make check-two-copy fails on 15 hop ports, all on hold.
-Each model input has scalar setup and hold, taken at an ideal edge.
-At the hop, copy A's output buffer drives its own port wire and copy B's, and the models give the edge at B's pin as up to 292 ps at SS (ring_in_data[25]).
-B's input path is slower behind a slow edge.
-In a trial on the block alone, a 300 ps edge at ring_in_data[25] lowered its hold requirement by 22 to 35 ps and raised its setup requirement by 24 to 40 ps.
-The models therefore read hop hold up to 31.3 ps too low, which is safe, and hop setup up to 24.7 ps too high, which the check passes only because 2% of a 9 ns slack is 180 ps.
-At SS, 11 of the 12 failing bits have edges of 130 ps or more at B's pin, and only 2 of the 13 bits with such edges pass.
-Chip timing from the views keeps that error on every hop until the views give input setup and hold as tables against the input transition.
+The ring hop does not agree, and make check-two-copy fails on 28 hop checks, 11 at SS and 17 at FF, all on hold.
+The tables now take the edge at B's pin into account, and ring_in_data[25], whose pin sees the slowest edge (292 ps at SS), agrees within 1.1 ps at both corners.
+The models read hop hold up to 13.7 ps too high at SS and 9.2 ps at FF (ring_in_data[5]), which is optimistic, and hop setup up to 12.7 ps and 10.0 ps too low, which is safe.
+
+The error lies at B's input pin.
+In a trial at both corners with one copy flat and the other as its model, A's model driving B's flat netlist agreed with flat timing within 4.3 ps on every hop bit, while flat A driving B's model gave the models' error within 1.0 ps.
+B's model pin carries its port wire as a lumped capacitance (18.4 fF and about 2.1 kohm on ring_in_data[5]).
+A's driver charges it as if it sat at the pin, so the edge reaches B's pin 18.3 ps after A's flat driver output at SS, while the same wire behind its resistance loads the driver far less.
+B's table then adds the wire's delay again, measured from an ideal ramp at the pin, only 4.3 ps less than flat timing gives behind A's driver.
+The error therefore grows with B's port wire.
+The 9 hop bits whose wire is under 2 fF agree within 2.8 ps at SS, and the bits with 10 to 25 fF differ by up to 13.7 ps.
+Neither the clock edge nor the interpolation adds to it, since B's capture clock reaches cmd_address[5] at 298.28 ps at SS in the flat run and in the block alone, and the tables follow the flat block within 0.81 ps between index points.
+The scalar models carried the same lumped pin capacitance.
+Chip timing from the views therefore reads hold at a ring hop up to 14 ps too high, against 298.4 ps of flat hop hold at SS and 171.1 ps at FF.
+Closing the gap needs ring_in_* buffered at their pins, so that the port wires become short, or the port wires handed to the chip as parasitics with only the first gate left on the model pin.
+Neither has been done.
+
+The hop also loads the copies beyond the port budgets, and make check-two-copy prints these figures for each corner without judging them.
+In the flat runs the first gate behind ring_in_data[25] in B (input146/A) sees a 350.6 ps edge at SS, over the library's 320 ps limit, and 292.7 ps at FF, while A's driver gives 199.1 ps and 78.3 ps.
+Every other hop bit stays at or below 228.1 ps at SS and 176.1 ps at FF.
+A's ring output drivers see up to 29.64 fF at SS (ring_in_data[25], of which B's pin takes 20.25 fF and A's own port wire 9.39 fF), and B's pins alone reach 25.32 fF (ring_in_data[13]).
+On 25 of the 34 hop bits B's pin exceeds the 10 fF that `Port budgets`_ allows on ring_out_*.
+Sign-off of the block alone met slew with that load on ring_out_* and a BUFx2_ASAP7_75t_R on each input.
 
 Inside each copy the flat run reads what sign-off read for the block alone.
 The worst checks in copy A are 141.0 ps of setup at SS and 7.53 ps of hold at FF, the figures of `Port budgets`_ and `Hold margin inside the block`_, so two copies with ideal clock edges took nothing off the hold inside the block.

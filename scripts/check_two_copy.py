@@ -97,6 +97,54 @@ def read_slacks(path, view, problems, slews):
     return rows
 
 
+HOP_HEADER = ["port", "driver", "pin_cap_ff", "wire_cap_ff", "total_cap_ff", "driver_slew_ps", "load", "load_slew_ps"]
+
+
+def read_hop(path, problems):
+    """Ring hop nets by B's port: capacitance and slews, as floats where numeric."""
+    try:
+        lines = path.read_text().splitlines()
+    except OSError as error:
+        problems.fail(f"{path}: {error}")
+        return None
+    if not lines or lines[0].split("\t") != HOP_HEADER:
+        problems.fail(f"{path} has no ring hop header")
+        return None
+    rows = {}
+    for number, line in enumerate(lines[1:], 2):
+        fields = dict(zip(HOP_HEADER, line.split("\t")))
+        try:
+            for key in HOP_HEADER[2:6] + HOP_HEADER[7:]:
+                fields[key] = float(fields[key])
+        except (KeyError, ValueError):
+            problems.fail(f"{path}:{number} cannot be parsed: {line}")
+            continue
+        rows[fields["port"]] = fields
+    if len(rows) != 34:
+        problems.fail(f"{path} has {len(rows)} ring hop nets, not 34")
+        return None
+    return rows
+
+
+def report_hop(args, corner, problems):
+    """The load and edges at the ring hop, for the record."""
+    flat = read_hop(args.dir / f"flat_{corner}.hop.tsv", problems)
+    model = read_hop(args.dir / f"model_{corner}.hop.tsv", problems)
+    if flat is None or model is None:
+        return
+    slew = max(flat.values(), key=lambda row: row["load_slew_ps"])
+    edge = max(model.values(), key=lambda row: row["load_slew_ps"])
+    total = max(flat.values(), key=lambda row: row["total_cap_ff"])
+    pin = max(model.values(), key=lambda row: row["pin_cap_ff"])
+    own = max(flat, key=lambda port: flat[port]["total_cap_ff"] - model[port]["pin_cap_ff"])
+    print(f"TWO COPY CHECK {corner}: ring hop, worst slew at B's first gates (flat) {slew['load_slew_ps']:.1f} ps "
+          f"at {slew['load']} ({slew['port']}), at B's model pins {edge['load_slew_ps']:.1f} ps ({edge['port']}); "
+          f"A's drivers see up to {total['total_cap_ff']:.2f} fF ({total['port']}), of which B's pin "
+          f"{model[total['port']]['pin_cap_ff']:.2f} fF; B's pins up to {pin['pin_cap_ff']:.2f} fF ({pin['port']}), "
+          f"A's own port wire up to {flat[own]['total_cap_ff'] - model[own]['pin_cap_ff']:.2f} fF ({own}) "
+          "(not compared)")
+
+
 def check_corner(args, corner, problems, summary):
     tables = {}
     metas = {}
@@ -134,6 +182,8 @@ def check_corner(args, corner, problems, summary):
               f"and hold {inside['hold']:.2f} ps (not compared)")
     except (KeyError, ValueError) as error:
         problems.fail(f"{corner} flat: no worst checks inside copy A ({error})")
+
+    report_hop(args, corner, problems)
 
     # PORTS
     flat, model = tables["flat"], tables["model"]

@@ -161,6 +161,39 @@ def output_tables(library):
     return tables
 
 
+def input_tables(library):
+    """Setup and hold tables of the model's inputs: (pin, arc, clock, transition) to index and value count.
+    The index is None where a table is not one against the transition at the input pin."""
+    def index_of(body):
+        return [float(value) for item in body if item[1] == "index_1" for value in item[2][0].split(",")]
+
+    templates = {}
+    for template in groups(library[3], "lu_table_template"):
+        body = template[3]
+        if (attribute(body, "variable_1"), attribute(body, "variable_2")) == ("constrained_pin_transition", None):
+            templates[template[2][0]] = index_of(body)
+    cell_body = groups(library[3], "cell")[0][3]
+    members = groups(cell_body, "pin") + [pin for bus in groups(cell_body, "bus") for pin in groups(bus[3], "pin")]
+    tables = {}
+    for pin in members:
+        for timing in groups(pin[3], "timing"):
+            arc = {"setup_rising": "setup", "hold_rising": "hold"}.get(attribute(timing[3], "timing_type"))
+            if arc is None:
+                continue
+            for table in timing[3]:
+                if table[0] != "group" or table[1] not in ("rise_constraint", "fall_constraint"):
+                    continue
+                index = templates.get(table[2][0] if table[2] else None)
+                if index is not None and index_of(table[3]):
+                    index = index_of(table[3])
+                if index is not None and (len(index) < 2 or index != sorted(set(index))):
+                    index = None
+                values = [value for item in table[3] if item[1] == "values" for value in item[2][0].split(",")]
+                key = (pin[2][0], arc, attribute(timing[3], "related_pin"), table[1].split("_")[0])
+                tables[key] = (index, len(values))
+    return tables
+
+
 def check_early_model(corner, late, early, problems):
     """The early model differs from the late one only in its clock to output and slew, and is never later."""
     group = f"{corner} early model"
@@ -215,20 +248,22 @@ def wrapper_verilog(cell, pins, top):
 
 
 def read_arcs(path, problems, side):
+    """Arcs by port, arc, clock, transition and input slew (None for outputs)."""
     arcs = {}
     try:
         lines = pathlib.Path(path).read_text().splitlines()
     except OSError as error:
         problems.fail("arcs", f"{side} arcs: {error}")
         return None
-    if not lines or lines[0].split("\t") != ["port", "arc", "clock", "transition", "ps"]:
+    if not lines or lines[0].split("\t") != ["port", "arc", "clock", "transition", "slew", "ps"]:
         problems.fail("arcs", f"{side} arcs: {path} has no arc table header")
         return None
     for number, line in enumerate(lines[1:], 2):
         fields = line.split("\t")
         try:
-            port, arc, clock, transition, value = fields
-            arcs[(port, arc, clock, transition)] = None if value == "none" else float(value)
+            port, arc, clock, transition, slew, value = fields
+            slew = None if slew == "-" else float(slew)
+            arcs[(port, arc, clock, transition, slew)] = None if value == "none" else float(value)
         except ValueError:
             problems.fail("arcs", f"{side} arcs: {path}:{number} cannot be parsed: {line}")
     return arcs
@@ -310,15 +345,45 @@ def check_liberty(args, corner, problems):
     if flat is None or model is None:
         return
 
+    # INPUT TABLES
+    # Every measured input arc is a table against the transition at the pin,
+    # and the flat block is measured at each index point and between them.
+    tables = input_tables(library)
+    measured = {}
+    for (port, arc, clock, transition, slew), value in flat.items():
+        if arc in INPUT_ARCS and value is not None:
+            measured.setdefault((port, arc, clock, transition), set()).add(slew)
+    index_points = set()
+    for key, slews in sorted(measured.items()):
+        port, arc, clock, transition = key
+        group = f"{corner} {arc} tables"
+        index, count = tables.get(key, (None, 0))
+        if index is None or count != len(index):
+            problems.fail(group, f"{corner} {arc} {port} {transition} against {clock} is no table against "
+                          "the input transition in the model")
+            continue
+        index_points.update(index)
+        if not set(index) <= slews:
+            problems.fail(group, f"{corner} {arc} {port} {transition} against {clock}: the flat block is not "
+                          f"measured at index points {sorted(set(index) - slews)} ps")
+        if not any(index[0] < slew < index[-1] and slew not in index for slew in slews):
+            problems.fail(group, f"{corner} {arc} {port} {transition} against {clock}: the flat block is not "
+                          "measured between index points")
+
     # ARC BY ARC
     # Late arcs come from the late model and early arcs from the early model,
     # each against the flat block's paths of the same side.
     worst = {}
     compared = 0
-    for key in sorted(set(flat) | set(model)):
-        port, arc, clock, transition = key
+    for key in sorted(set(flat) | set(model), key=lambda key: (*key[:4], key[4] or 0)):
+        port, arc, clock, transition, slew = key
         flat_value, model_value = flat.get(key), model.get(key)
         group = f"{corner} {arc} {port_group(port)}"
+        where = f"{transition} against {clock}"
+        if slew is not None:
+            between = min(index_points, default=0) < slew < max(index_points, default=0)
+            group += " at index points" if slew in index_points else " between them" if between else " off the index"
+            where += f" at {slew:g} ps"
         if arc not in COMPARED:
             problems.fail("arcs", f"{corner} unknown arc {arc} at {port}")
             continue
@@ -327,26 +392,29 @@ def check_liberty(args, corner, problems):
             or (arc in OUTPUT_ARCS and port.startswith(("key_ready", "result_", "ring_out_", "scan_out"))))
         if flat_value is None and model_value is None:
             if required:
-                problems.fail(group, f"{corner} {arc} {port} {transition} against {clock} missing on both sides")
+                problems.fail(group, f"{corner} {arc} {port} {where} missing on both sides")
             continue
         if key not in flat or flat_value is None:
-            problems.fail(group, f"{corner} {arc} {port} {transition} against {clock} missing in the flat block")
+            problems.fail(group, f"{corner} {arc} {port} {where} missing in the flat block")
             continue
         if key not in model or model_value is None:
-            problems.fail(group, f"{corner} {arc} {port} {transition} against {clock} missing in the model")
+            problems.fail(group, f"{corner} {arc} {port} {where} missing in the model")
             continue
         compared += 1
         difference = model_value - flat_value
         limit = max(args.tolerance_ps, args.tolerance_pct / 100 * abs(flat_value))
         if group not in worst or abs(difference) / limit > worst[group][0]:
-            worst[group] = (abs(difference) / limit, difference, limit, port, transition, flat_value, model_value)
+            worst[group] = (abs(difference) / limit, difference, limit, port, transition, slew, flat_value, model_value)
         if abs(difference) > limit:
-            problems.fail(group, f"{corner} {arc} {port} {transition} against {clock}: model {model_value:.1f} ps, "
+            problems.fail(group, f"{corner} {arc} {port} {where}: model {model_value:.1f} ps, "
                           f"flat {flat_value:.1f} ps, off by {difference:+.1f} ps against {limit:.1f} ps")
 
-    print(f"VIEWS CHECK {corner}: {compared} arcs compared")
-    for group, (_, difference, limit, port, transition, flat_value, model_value) in sorted(worst.items()):
-        print(f"  {group:46s} worst {difference:+7.2f} ps (limit {limit:5.2f}) at {port} {transition}: "
+    print(f"VIEWS CHECK {corner}: {compared} arcs compared, inputs at "
+          f"{', '.join(f'{slew:g}' for slew in sorted({key[4] for key in flat if key[4] is not None}))} ps, "
+          f"index points {', '.join(f'{slew:g}' for slew in sorted(index_points))} ps")
+    for group, (_, difference, limit, port, transition, slew, flat_value, model_value) in sorted(worst.items()):
+        edge = "" if slew is None else f" {slew:g} ps"
+        print(f"  {group:62s} worst {difference:+7.2f} ps (limit {limit:5.2f}) at {port} {transition}{edge}: "
               f"flat {flat_value:8.2f}, model {model_value:8.2f}")
 
 

@@ -16,7 +16,9 @@ read_db $::env(RESULTS_DIR)/6_final.odb
 read_spef $::env(VIEWS_DIR)/acl_slice_$view_corner.spef
 port_arcs::read_constraints $::env(VIEWS_SDC)
 set_propagated_clock [all_clocks]
-port_arcs::write $out/flat_$view_corner.tsv
+# Inputs at the index points of the models' tables and between them.
+port_arcs::write $out/flat_$view_corner.tsv {inputs outputs} \
+  [concat $port_arcs::table_slews $port_arcs::between_slews]
 puts "VIEWS CHECK flat arcs $out/flat_$view_corner.tsv"
 
 # The corner's cell libraries, for reading the hand-off constraints.

@@ -33,7 +33,7 @@ if {[catch {
   # MODEL ARCS
   port_arcs::read_constraints $::env(VIEWS_SDC)
   set_propagated_clock [all_clocks]
-  port_arcs::write $::env(ARCS)
+  port_arcs::write $::env(ARCS) {inputs outputs} [concat $port_arcs::table_slews $port_arcs::between_slews]
 } message]} {
   puts "Error: $message"
   exit 1

@@ -1,5 +1,10 @@
 namespace eval port_arcs {
   variable clocks {core_clk ring_clk}
+  # Input transitions of the setup and hold tables (ps), the kit's own axis,
+  # which ends at its 320 ps slew limit
+  variable table_slews {5 10 20 40 80 160 320}
+  # Transitions between them at which the check holds the interpolation
+  variable between_slews {30 120 240}
 }
 
 # The constraints are read with set_driving_cell left out. The chip puts its
@@ -36,13 +41,30 @@ proc port_arcs::data_ports { direction } {
   return [lsort -dictionary $ports]
 }
 
-# Only path ends with a check count. A path that ends on set_max_delay, as
-# from the resets, is left out.
-proc port_arcs::check_end { port transition clock side } {
-  set ends [find_timing_paths -${transition}_from [get_ports $port] -to [get_clocks $clock] \
+# Register pins with a check that the port reaches on the clock, late or
+# early. A path that ends on set_max_delay, as from the resets, is left out.
+proc port_arcs::check_pins { port clock } {
+  set pins {}
+  foreach side {max min} {
+    set ends [find_timing_paths -from [get_ports $port] -to [get_clocks $clock] -path_delay $side \
+      -group_path_count 1000000 -endpoint_path_count 1]
+    foreach end $ends {
+      if {[$end is_check]} {
+        lappend pins [$end pin]
+      }
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+# The worst check of the clock from the port. The search goes to the port's
+# own register pins, because a search to the clock walks every endpoint of
+# the block and took 50 ms a call.
+proc port_arcs::check_end { port transition clock side pins } {
+  set ends [find_timing_paths -${transition}_from [get_ports $port] -to $pins \
     -path_delay $side -group_path_count 1 -endpoint_path_count 1]
   foreach end $ends {
-    if {[$end is_check]} {
+    if {[$end is_check] && [$end target_clk] eq [get_clocks $clock]} {
       return $end
     }
   }
@@ -53,28 +75,39 @@ proc port_arcs::check_end { port transition clock side } {
 # Setup and hold against the clock at its port, as a timing model states
 # them: with the input changing at the clock edge, setup is the data delay
 # less the capture clock latency plus the register's setup time, and hold
-# the reverse. The derates of the constraints apply.
-proc port_arcs::write_inputs { handle } {
+# the reverse. The derates of the constraints apply. Each value is measured
+# at every transition in slews, set on all data inputs at once, since no
+# input's paths depend on another input's edge.
+proc port_arcs::write_inputs { handle slews } {
   variable clocks
   set inputs [data_ports input]
   foreach clock $clocks {
     set_input_delay 0 -clock [get_clocks $clock] [get_ports $inputs]
+    set reached [dict create]
     foreach port $inputs {
-      foreach transition {rise fall} {
-        foreach {arc side} {setup max hold min} {
-          set end [check_end $port $transition $clock $side]
-          if {$end eq ""} {
-            set value none
-          } elseif {$arc eq "setup"} {
-            set value [ps [expr {[$end data_arrival_time] - [$end target_clk_delay] + [$end margin]}]]
-          } else {
-            set value [ps [expr {[$end target_clk_delay] - [$end data_arrival_time] + [$end margin]}]]
+      dict set reached $port [check_pins $port $clock]
+    }
+    foreach slew $slews {
+      set_input_transition $slew [get_ports $inputs]
+      foreach port $inputs {
+        set pins [dict get $reached $port]
+        foreach transition {rise fall} {
+          foreach {arc side} {setup max hold min} {
+            set end [expr {[llength $pins] ? [check_end $port $transition $clock $side $pins] : ""}]
+            if {$end eq ""} {
+              set value none
+            } elseif {$arc eq "setup"} {
+              set value [ps [expr {[$end data_arrival_time] - [$end target_clk_delay] + [$end margin]}]]
+            } else {
+              set value [ps [expr {[$end target_clk_delay] - [$end data_arrival_time] + [$end margin]}]]
+            }
+            puts $handle "$port\t$arc\t$clock\t$transition\t$slew\t$value"
           }
-          puts $handle "$port\t$arc\t$clock\t$transition\t$value"
         }
       }
     }
   }
+  set_input_transition 0 [get_ports $inputs]
 }
 
 # OUTPUTS
@@ -95,20 +128,25 @@ proc port_arcs::write_outputs { handle } {
           } else {
             set value [ps [[lindex $ends 0] data_arrival_time]]
           }
-          puts $handle "$port\t$arc\t$clock\t$transition\t$value"
+          puts $handle "$port\t$arc\t$clock\t$transition\t-\t$value"
         }
       }
     }
   }
 }
 
-# Rows of port, arc, clock, rise or fall and the value in ps, or "none"
-# where the port reaches no register of that clock.
-proc port_arcs::write { path {kinds {inputs outputs}} } {
+# Rows of port, arc, clock, rise or fall, the input transition in ps (- for
+# outputs) and the value in ps, or "none" where the port reaches no register
+# of that clock.
+proc port_arcs::write { path kinds {slews {}} } {
   set handle [open $path w]
-  puts $handle "port\tarc\tclock\ttransition\tps"
+  puts $handle "port\tarc\tclock\ttransition\tslew\tps"
   foreach kind $kinds {
-    write_$kind $handle
+    if {$kind eq "inputs"} {
+      write_inputs $handle $slews
+    } else {
+      write_$kind $handle
+    }
   }
   close $handle
 }

@@ -161,7 +161,7 @@ foreach {group pin ends} $groups {
   foreach {check side} {setup max hold min} {
     set to [expr {[llength $ends] ? [list -to $ends] : {}}]
     set path [worst_path $side -through [get_pins $pin] {*}$to]
-    # The edge at a model's input pin, which its scalar setup and hold ignore.
+    # The edge at a model's input pin, by which its setup and hold tables are read.
     set slew -
     if {$view eq "model" && $group eq "ring_hop"} {
       set slew [format %.1f [expr {max([get_property [get_pins $pin] slew_${side}_rise],
@@ -174,6 +174,60 @@ foreach {group pin ends} $groups {
         [startpoint $path] [get_full_name [$path pin]] $slew] "\t"]
     }
   }
+}
+close $handle
+
+# RING HOP NETS
+# The load that each of A's ring output drivers sees and the edge that
+# reaches B's first gates (flat) or B's model pin (model), for the record.
+# report_net on the top net covers the whole net across both copies.
+set handle [open $stem.hop.tsv w]
+puts $handle "port\tdriver\tpin_cap_ff\twire_cap_ff\ttotal_cap_ff\tdriver_slew_ps\tload\tload_slew_ps"
+foreach pin [get_pins u_slice_b/ring_in_*] {
+  sta::redirect_string_begin
+  report_net -digits 3 [get_full_name [get_nets -of_objects $pin]]
+  set text [sta::redirect_string_end]
+  set figures {}
+  foreach kind {Pin Wire Total} {
+    if {![regexp "\n $kind capacitance: \\S*?(\[0-9.\]+)\n" $text -> value]} {
+      puts "Error: no $kind capacitance in report_net at [get_full_name $pin]."
+      exit 1
+    }
+    lappend figures $value
+  }
+  if {![regexp {\nDriver pins\n (\S+) } $text -> driver]} {
+    puts "Error: no driver in report_net at [get_full_name $pin]."
+    exit 1
+  }
+  set driver_slew [expr {max([get_property [get_pins $driver] slew_max_rise],
+    [get_property [get_pins $driver] slew_max_fall])}]
+
+  set loads [list $pin]
+  if {$view eq "flat"} {
+    set loads {}
+    foreach net_pin [get_pins -of_objects [get_nets [get_full_name $pin]]] {
+      if {![get_property $net_pin is_hierarchical] && [get_property $net_pin direction] eq "input"} {
+        lappend loads $net_pin
+      }
+    }
+  }
+  if {[llength $loads] == 0} {
+    puts "Error: no gate behind [get_full_name $pin]."
+    exit 1
+  }
+  set worst_load -
+  set worst_slew -1
+  foreach load $loads {
+    foreach edge {rise fall} {
+      set slew [get_property $load slew_max_$edge]
+      if {$slew > $worst_slew} {
+        set worst_slew $slew
+        set worst_load [get_full_name $load]
+      }
+    }
+  }
+  puts $handle [join [list [get_name $pin] $driver {*}$figures [format %.2f $driver_slew] \
+    $worst_load [format %.2f $worst_slew]] "\t"]
 }
 close $handle
 

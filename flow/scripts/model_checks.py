@@ -18,6 +18,9 @@ INDEX = re.compile(r'^\s*index_1\("([^"]*)"\);$')
 VALUES = re.compile(r'^(\s*values\(")([^"]*)("\);)$')
 AREA = re.compile(r"^(\s*area : [0-9.]+)\s*$")
 LIBRARY = re.compile(r"^library \((\w+)\) \{$")
+TEMPLATE = re.compile(r"^(\s*)lu_table_template\(")
+SCALAR = re.compile(r"^(\s*(?:rise|fall)_constraint)\(scalar\) \{$")
+SLEW_TEMPLATE = "input_transition"
 
 CHECKS = {"setup_rising": "setup", "hold_rising": "hold"}
 
@@ -77,9 +80,16 @@ def list_outputs(args):
 
 def patch(args):
     checks = {}
-    for port, arc, clock, transition, value in read_table(args.checks, ["port", "arc", "clock", "transition", "ps"]):
+    for port, arc, clock, transition, slew, value in read_table(
+            args.checks, ["port", "arc", "clock", "transition", "slew", "ps"]):
         if value != "none":
-            checks[(port, arc, clock, transition)] = float(value)
+            checks.setdefault((port, arc, clock, transition), {})[float(slew)] = float(value)
+    slews = sorted({slew for values in checks.values() for slew in values})
+    for key, values in checks.items():
+        if sorted(values) != slews:
+            sys.exit(f"model_checks: {' '.join(key)} is measured at {sorted(values)} ps, not at {slews} ps")
+    if len(slews) < 2:
+        sys.exit(f"model_checks: {args.checks} holds {len(slews)} input transitions, too few for a table")
     tables = {}
     for port, clock, transition, load, value, slew in read_table(
             args.tables, ["port", "clock", "transition", "load", "ps", "slew"]):
@@ -88,6 +98,7 @@ def patch(args):
     used = set()
     kept = []
     renamed = False
+    templated = False
     outputs = set()
     lines = []
     for line, state in walk(args.model):
@@ -102,6 +113,23 @@ def patch(args):
             line = f"library ({match.group(1)}_early) {{"
             renamed = True
 
+        # Setup and hold tables against the transition at the input pin
+        elif (match := TEMPLATE.match(line)) and not templated:
+            indent = match.group(1)
+            index = ", ".join(f"{slew:.5f}" for slew in slews)
+            lines += [f"{indent}lu_table_template({SLEW_TEMPLATE}) {{",
+                      f"{indent}  variable_1 : constrained_pin_transition;",
+                      f'{indent}  index_1("{index}");',
+                      f"{indent}}}"]
+            templated = True
+
+        elif TABLE.match(line) and kind in CHECKS and table.endswith("constraint"):
+            key = (pin, CHECKS[kind], state["related"], table.split("_")[0])
+            if key in checks:
+                if not (match := SCALAR.match(line)):
+                    sys.exit(f"model_checks: {pin} {kind} {table} is no scalar in {args.model}: {line.strip()}")
+                line = f"{match.group(1)}({SLEW_TEMPLATE}) {{"
+
         # The table values stand for the chip's load alone, so the output pin
         # no longer adds the block's own wire to it.
         elif (match := CAPACITANCE.match(line)) and pin and state["direction"] == "output":
@@ -111,7 +139,8 @@ def patch(args):
             transition = table.split("_")[0]
             key = (pin, CHECKS[kind], state["related"], transition)
             if key in checks:
-                line = f"{match.group(1)}{checks[key]:.5f}{match.group(3)}"
+                values = ", ".join(f"{checks[key][slew]:.5f}" for slew in slews)
+                line = f"{match.group(1)}{values}{match.group(3)}"
                 used.add(key)
             else:
                 kept.append(key)
@@ -133,6 +162,8 @@ def patch(args):
 
     if args.early and not renamed:
         sys.exit(f"model_checks: {args.model} has no library line to rename")
+    if not templated:
+        sys.exit(f"model_checks: {args.model} has no table template to put the input transitions beside")
 
     # An arc that the flat block has and the model lacks is an error.
     missing = sorted(set(checks) - used)
@@ -153,18 +184,19 @@ def patch(args):
                 "from the routed database without port drivers, for read_liberty -min beside the late "
                 f"model acl_slice_{args.corner}.lib. Clock to output and output slew are those of the "
                 "earliest paths, nominal, for the chip's load alone, and take the chip's early derate; "
-                "setup and hold are the late model's. */\n"
+                "setup and hold are the late model's tables. */\n"
             )
         else:
             handle.write(
                 f"/* Timing model of acl_slice at the {args.corner} corner ({CORNERS[args.corner]}), "
                 "written by make views (flow/scripts/write_views.tcl, flow/scripts/model_checks.py) "
-                "from the routed database without port drivers. Setup and hold include the block's "
-                "derates; clock to output is nominal, for the chip's load alone, and takes the chip's derates. */\n"
+                "from the routed database without port drivers. Setup and hold are tables against the "
+                "transition at the input pin and include the block's derates; clock to output is nominal, "
+                "for the chip's load alone, and takes the chip's derates. */\n"
             )
         handle.write("\n".join(lines) + "\n")
-    print(f"model_checks: {len(used)} setup and hold values and {len(outputs)} clock to output tables set, "
-          f"{len(kept)} values kept")
+    print(f"model_checks: {len(used)} setup and hold tables at {', '.join(f'{slew:g}' for slew in slews)} ps "
+          f"and {len(outputs)} clock to output tables set, {len(kept)} values kept")
 
 
 def port_nets(args):

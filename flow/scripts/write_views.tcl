@@ -65,8 +65,10 @@ close $handle
 # SETUP AND HOLD WITH DERATES
 # write_timing_model sets the derates aside while it measures, so its setup
 # and hold values lack the block's own OCV, which made them up to 36 ps
-# optimistic at the slow corner. They are measured here with the derates.
-port_arcs::write $work/checks_$view_corner.tsv inputs
+# optimistic at the slow corner. They are measured here with the derates, at
+# each input transition of the tables, because the path behind a slow edge is
+# slower (hold at ring_in_data[25] falls by 21 to 34 ps from 5 to 300 ps).
+port_arcs::write $work/checks_$view_corner.tsv inputs $port_arcs::table_slews
 
 # CLOCK TO OUTPUT WITHOUT DERATES
 # write_timing_model puts the output wire's capacitance on the model pin and
