@@ -422,21 +422,25 @@ check-views-fault:
 # on key_ready and result_*, timed at each corner in a session of its own,
 # flat from the hand-off netlist and parasitics and then with the timing
 # models (late read with -max, early with -min), and compared port by port
-# (doc/integration.rst). The top netlist and its ideal wires in tests/cases
-# must match what scripts/two_copy_netlist.py writes from the abstract. Each
-# session runs on two threads.
-.PHONY: check-two-copy check-two-copy-fault
+# (doc/integration.rst). scripts/two_copy_netlist.py writes the top netlist
+# and its ideal wires from the abstract. Each session runs on two threads.
+# check-two-copy puts a BUFx2_ASAP7_75t_R in front of each of the second
+# copy's ring inputs, as the port budgets require. check-two-copy-direct wires
+# the hop straight through and is a known miss, because the model pins lump
+# their port wires.
+.PHONY: check-two-copy check-two-copy-direct check-two-copy-fault
 TWO_COPY := build/two_copy
+TWO_COPY_DIRECT := build/two_copy_direct
 TWO_COPY_CORNERS := slow fast
 TWO_COPY_EARLY := _early
 
-# $(1) output folder, $(2) ending of the early model's name, $(3) corners
+# $(1) output folder, $(2) ending of the early model's name, $(3) corners,
+# $(4) ring hop (buffered or direct)
 define two_copy_timing
 	rm -rf $(1)
 	mkdir -p $(1)
-	python3 scripts/two_copy_netlist.py --lef views/acl_slice.lef --verilog $(1)/two_copy_top.v --spef $(1)/two_copy_top.spef
-	cmp tests/cases/two_copy_top.v $(1)/two_copy_top.v
-	cmp tests/cases/two_copy_top.spef $(1)/two_copy_top.spef
+	python3 scripts/two_copy_netlist.py --lef $(VIEWS)/acl_slice.lef --hop $(4) \
+	  --verilog $(1)/two_copy_top.v --spef $(1)/two_copy_top.spef
 	for corner in $(3); do \
 	  early=$(VIEWS)/acl_slice_$${corner}$(2).lib; \
 	  test -s $$early || { echo "TWO COPY CHECK FAIL: no early model $$early"; exit 1; }; \
@@ -449,8 +453,8 @@ define two_copy_timing
 	    CELL_LIBS=$(CURDIR)/$(1)/libs_$$corner.txt \
 	    BLOCK_NETLIST=$(CURDIR)/$(VIEWS)/acl_slice.v BLOCK_SPEF=$(CURDIR)/$(1)/acl_slice_$${corner}_ports.spef \
 	    LATE_LIB=$(CURDIR)/$(VIEWS)/acl_slice_$$corner.lib EARLY_LIB=$(CURDIR)/$$early \
-	    TOP=acl_slice_pair TOP_NETLIST=$(CURDIR)/tests/cases/two_copy_top.v \
-	    TOP_SPEF=$(CURDIR)/tests/cases/two_copy_top.spef TOP_SDC=$(CURDIR)/tests/cases/two_copy_top.sdc \
+	    TOP=acl_slice_pair TOP_NETLIST=$(CURDIR)/$(1)/two_copy_top.v \
+	    TOP_SPEF=$(CURDIR)/$(1)/two_copy_top.spef TOP_SDC=$(CURDIR)/tests/cases/two_copy_top.sdc \
 	    CLOCK_ARRIVALS=$(CURDIR)/$(VIEWS_WORK)/clock_arrival_$$corner.tsv \
 	      sta -threads 2 -no_splash -exit scripts/two_copy_timing.tcl > $(1)/$${view}_$$corner.log 2>&1 \
 	      || { grep -h "^Error" $(1)/$${view}_$$corner.log; echo "TWO COPY CHECK FAIL: $$view session at $$corner"; exit 1; }; \
@@ -460,13 +464,17 @@ define two_copy_timing
 endef
 
 check-two-copy:
-	$(call two_copy_timing,$(TWO_COPY),$(TWO_COPY_EARLY),$(TWO_COPY_CORNERS))
+	$(call two_copy_timing,$(TWO_COPY),$(TWO_COPY_EARLY),$(TWO_COPY_CORNERS),buffered)
 	python3 scripts/check_two_copy.py --dir $(TWO_COPY) --corners $(TWO_COPY_CORNERS)
+
+check-two-copy-direct:
+	$(call two_copy_timing,$(TWO_COPY_DIRECT),$(TWO_COPY_EARLY),$(TWO_COPY_CORNERS),direct)
+	python3 scripts/check_two_copy.py --dir $(TWO_COPY_DIRECT) --corners $(TWO_COPY_CORNERS)
 
 # The check must fail on hold when the late model is read as the early one.
 TWO_COPY_FAULT := build/two_copy_fault
 check-two-copy-fault:
-	$(call two_copy_timing,$(TWO_COPY_FAULT),,slow)
+	$(call two_copy_timing,$(TWO_COPY_FAULT),,slow,buffered)
 	! python3 scripts/check_two_copy.py --dir $(TWO_COPY_FAULT) --corners slow > $(TWO_COPY_FAULT)/check.log
 	grep -q "^FAIL slow hold key_ready u_slice_a/key_ready" $(TWO_COPY_FAULT)/check.log
 

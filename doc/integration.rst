@@ -364,6 +364,7 @@ Ring
 
 The slices form one chain on ring_clk.
 ring_out_* of each slice drives ring_in_* of the next, and the last slice returns to the ring controller.
+Each hop needs a chip buffer (BUFx2_ASAP7_75t_R or stronger) at the next copy's ring_in_* pins, because ring_in_* presents up to 25.3 fF, more than the 10 fF that `Port budgets`_ allows on ring_out_*.
 Each slice adds one ring_clk cycle.
 With ring_in at the west end and ring_out at the east end of the north edge, a chain that runs from west to east through R0 copies keeps each hop short.
 An MY copy has ring_in at the east end, and MX and R180 copies have the ring on their south edge.
@@ -695,9 +696,11 @@ make check-two-copy runs both at SS and at FF, each corner in an sta session of 
 make check-two-copy-fault reads the late model in place of the early one and must fail on hold at key_ready.
 The figures below come from the tenth run's database and its views, with the early models (acl_slice_slow_early.lib, acl_slice_fast_early.lib) read with -min beside the late ones.
 
-The top netlist (tests/cases/two_copy_top.v, written by scripts/two_copy_netlist.py from the abstract) contains:
+scripts/two_copy_netlist.py writes the top netlist and its top wires from the abstract into build/ at every run.
+The top contains:
 
-- copy A, whose ring_out_* drive ring_in_* of copy B (the ring hop),
+- copy A, whose ring_out_* each drive one BUFx2_ASAP7_75t_R,
+- the 34 BUFx2_ASAP7_75t_R, which drive ring_in_* of copy B (the ring hop, as `Ring`_ requires it),
 - copy B,
 - 48 DFFHQNx1_ASAP7_75t_R registers that capture key_ready and result_* of both copies,
 - one BUFx4_ASAP7_75t_R that clocks these registers from core_clk.
@@ -714,7 +717,7 @@ A set_clock_latency on the register pins would instead replace the propagated ar
 The flat run reads the hand-off netlist for both copies and each copy's SPEF with read_spef -path.
 Two behaviours of OpenSTA had to be handled:
 
-- A net that crosses a copy's edge keeps only the parasitics of the copy that drives it unless the top net has parasitics of its own. The receiving copy's port wire is then lost (12.9 fF and 2.2 kohm on ring_in_data[3]), and so are both copies' clock port wires. The run therefore reads ideal top wires first (tests/cases/two_copy_top.spef, no capacitance and 0.001 ohm), and the copies' parasitics join them. Read after the copies, the top wires would replace them.
+- A net that crosses a copy's edge keeps only the parasitics of the copy that drives it unless the top net has parasitics of its own. The receiving copy's port wire is then lost (12.9 fF and 2.2 kohm on ring_in_data[3]), and so are both copies' clock port wires. The run therefore reads ideal top wires first (no capacitance and 0.001 ohm, written with the netlist), and the copies' parasitics join them. Read after the copies, the top wires would replace them.
 - A coupling capacitor at a port node is dropped, because the port becomes a pin of the top's net. scripts/two_copy_spef.py grounds each such capacitor at its own port node in a run-time copy of the SPEF, which is what OpenSTA does when it reads the block alone (272 capacitors, 96.1 fF in all, up to 15.2 fF on result_priority[5]). In a trial without it, the flat run read setup on result_* up to 64 ps better than the models.
 
 Shift mode adds nothing here and is not run.
@@ -735,17 +738,17 @@ OpenSTA also stops the clock at every clock gate while scan_en is high, and in a
    * - SS
      - ring_in_* of B (34)
      - setup
-     - 8,773.3
-     - 8,772.4
-     - -12.7 (ring_in_data[5])
+     - 8,707.8
+     - 8,698.4
+     - -12.1 (ring_in_data[5])
      - 0
    * - SS
      - ring_in_* of B (34)
      - hold
-     - 298.4
-     - 301.7
-     - +13.7 (ring_in_data[5])
-     - 11
+     - 325.2
+     - 328.2
+     - +13.2 (ring_in_data[5])
+     - 8
    * - SS
      - key_ready (2)
      - setup
@@ -777,17 +780,17 @@ OpenSTA also stops the clock at every clock gate while scan_en is high, and in a
    * - FF
      - ring_in_* of B (34)
      - setup
-     - 9,171.0
-     - 9,171.0
-     - -10.0 (ring_in_data[5])
+     - 9,149.3
+     - 9,142.3
+     - -10.4 (ring_in_data[5])
      - 0
    * - FF
      - ring_in_* of B (34)
      - hold
-     - 171.1
-     - 172.4
-     - +9.2 (ring_in_data[5])
-     - 17
+     - 180.1
+     - 184.1
+     - +9.6 (ring_in_data[5])
+     - 23
    * - FF
      - key_ready (2)
      - setup
@@ -820,29 +823,60 @@ OpenSTA also stops the clock at every clock gate while scan_en is high, and in a
 key_ready and result_* agree within 1 ps at both corners, for setup and for hold.
 Read as the early model, the late one reads hold at key_ready 66.2 ps too high at SS, and make check-two-copy-fault fails on it.
 
-The ring hop does not agree, and make check-two-copy fails on 28 hop checks, 11 at SS and 17 at FF, all on hold.
-The tables now take the edge at B's pin into account, and ring_in_data[25], whose pin sees the slowest edge (292 ps at SS), agrees within 1.1 ps at both corners.
-The models read hop hold up to 13.7 ps too high at SS and 9.2 ps at FF (ring_in_data[5]), which is optimistic, and hop setup up to 12.7 ps and 10.0 ps too low, which is safe.
+The ring hop does not agree, and make check-two-copy fails on 31 hop checks, 8 at SS and 23 at FF, all on hold.
+The models read hop hold up to 13.2 ps too high at SS and 9.6 ps at FF (ring_in_data[5]), which is optimistic, and hop setup up to 12.1 ps and 10.4 ps too low, which is safe.
+The 9 hop bits whose pin on B carries under 4 fF agree within 4.1 ps at SS and 2.1 ps at FF.
+The other 25 carry 10.8 to 25.4 fF and read hold 5.7 to 13.2 ps too high at SS and 4.8 to 9.6 ps at FF.
 
-The error lies at B's input pin.
-In a trial at both corners with one copy flat and the other as its model, A's model driving B's flat netlist agreed with flat timing within 4.3 ps on every hop bit, while flat A driving B's model gave the models' error within 1.0 ps.
-B's model pin carries its port wire as a lumped capacitance (18.4 fF and about 2.1 kohm on ring_in_data[5]).
-A's driver charges it as if it sat at the pin, so the edge reaches B's pin 18.3 ps after A's flat driver output at SS, while the same wire behind its resistance loads the driver far less.
-B's table then adds the wire's delay again, measured from an ideal ramp at the pin, only 4.3 ps less than flat timing gives behind A's driver.
-The error therefore grows with B's port wire.
-The 9 hop bits whose wire is under 2 fF agree within 2.8 ps at SS, and the bits with 10 to 25 fF differ by up to 13.7 ps.
+The error lies at B's input pin, and the chip buffer does not remove it.
+B's model pin carries its port wire and first gate as one lumped capacitance (19.6 fF on ring_in_data[5], whose wire has about 2.1 kohm).
+OpenSTA computes the buffer's delay as if all of it sat at the pin, while in the flat run the wire's resistance shields its far end and the buffer sees an effective 12.3 to 14.2 fF.
+On the falling edge of ring_in_data[5] at SS the buffer then takes 72.1 ps in the model run and 55.0 ps in the flat run.
+Over the 25 bits with a long port wire this adds 6.0 to 17.1 ps at SS and 5.3 to 13.6 ps at FF, and B's table, measured from an ideal ramp at the pin, gives back 1.0 to 4.1 ps.
+Most of A's ring output drivers (29 of 34) are BUFx2 cells as well, and B's port wire is as long as before, so the error stays at the size it has with the direct hop.
 Neither the clock edge nor the interpolation adds to it, since B's capture clock reaches cmd_address[5] at 298.28 ps at SS in the flat run and in the block alone, and the tables follow the flat block within 0.81 ps between index points.
-The scalar models carried the same lumped pin capacitance.
-Chip timing from the views therefore reads hold at a ring hop up to 14 ps too high, against 298.4 ps of flat hop hold at SS and 171.1 ps at FF.
-Closing the gap needs ring_in_* buffered at their pins, so that the port wires become short, or the port wires handed to the chip as parasitics with only the first gate left on the model pin.
+
+A smaller pin capacitance alone does not close the gap.
+In a trial with run-time copies of the models whose ring_in_* pins carry the buffer's effective capacitance, the error changed sign, to hold up to 7.9 ps too low at SS and 7.0 ps at FF (11 checks over the limit at FF).
+The model pin then sees a faster edge than the flat run gives (ring_in_data[13] at FF, 52 ps against 77 ps), and the table is read at that edge.
+Closing the gap needs input buffers next to B's ring_in_* pins, so that the port wires become short, or input tables measured with a BUFx2_ASAP7_75t_R driving each data input, as sign-off drives it, and referred to the lumped pin.
 Neither has been done.
 
-The hop also loads the copies beyond the port budgets, and make check-two-copy prints these figures for each corner without judging them.
-In the flat runs the first gate behind ring_in_data[25] in B (input146/A) sees a 350.6 ps edge at SS, over the library's 320 ps limit, and 292.7 ps at FF, while A's driver gives 199.1 ps and 78.3 ps.
-Every other hop bit stays at or below 228.1 ps at SS and 176.1 ps at FF.
-A's ring output drivers see up to 29.64 fF at SS (ring_in_data[25], of which B's pin takes 20.25 fF and A's own port wire 9.39 fF), and B's pins alone reach 25.32 fF (ring_in_data[13]).
-On 25 of the 34 hop bits B's pin exceeds the 10 fF that `Port budgets`_ allows on ring_out_*.
-Sign-off of the block alone met slew with that load on ring_out_* and a BUFx2_ASAP7_75t_R on each input.
+The hop loads and edges below are printed by make check-two-copy for each corner and not judged, since slew and load are sign-off's checks.
+
+.. list-table:: Ring hop loads and edges, make check-two-copy and make check-two-copy-direct on the tenth run's database
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - figure
+     - buffered SS
+     - buffered FF
+     - direct SS
+     - direct FF
+   * - slowest edge at a first gate in B, flat
+     - 216.6 ps
+     - 112.9 ps
+     - 350.6 ps
+     - 292.7 ps
+   * - slowest edge at B's model pin
+     - 184.0 ps
+     - 78.1 ps
+     - 291.8 ps
+     - 226.9 ps
+   * - largest load on A's ring_out driver
+     - 9.89 fF
+     - 9.96 fF
+     - 29.64 fF
+     - 29.71 fF
+   * - of which outside A
+     - 0.51 fF
+     - 0.58 fF
+     - 20.25 fF
+     - 20.33 fF
+
+The largest load is on ring_in_data[25] in every case, and 9.39 fF of it is A's own port wire.
+The slowest edges are at input133/A behind ring_in_data[13] with the buffers and at input146/A behind ring_in_data[25] without them.
+With the buffers every ring_out_* of A drives only a buffer's input, well within the 10 fF of `Port budgets`_, and each pin of B is driven as sign-off drives it.
 
 Inside each copy the flat run reads what sign-off read for the block alone.
 The worst checks in copy A are 141.0 ps of setup at SS and 7.53 ps of hold at FF, the figures of `Port budgets`_ and `Hold margin inside the block`_, so two copies with ideal clock edges took nothing off the hold inside the block.
@@ -857,7 +891,60 @@ It does not cover:
 - the scan ports, which are not joined between the copies, and the key inputs and the ring's two ends, which take no delay at the top,
 - the shift mode, for the reasons above.
 
-The target takes about 2 minutes on two threads, about 40 s and 1.2 GB for each flat session.
+Each target takes about 2 minutes on two threads, about 40 s and 1.2 GB for each flat session.
+
+The direct hop
+~~~~~~~~~~~~~~
+
+make check-two-copy-direct times the same top with A's ring_out_* wired straight to B's ring_in_*.
+That breaks the port budgets.
+B's pins alone present up to 25.3 fF (ring_in_data[13]), and A's drivers see up to 29.7 fF, against the 10 fF allowed on ring_out_*.
+The first gate behind ring_in_data[25] in B sees a 350.6 ps edge at SS, over the kit's 320 ps limit.
+The check stays as a known miss and fails on 28 hop hold checks, 11 at SS and 17 at FF.
+
+.. list-table:: Ring hop slack, make check-two-copy-direct on the tenth run's database (ps)
+   :header-rows: 1
+   :widths: 7 22 7 11 11 28 14
+
+   * - corner
+     - ports
+     - check
+     - flat
+     - model
+     - largest difference, model less flat
+     - over the limit
+   * - SS
+     - ring_in_* of B (34)
+     - setup
+     - 8,773.3
+     - 8,772.4
+     - -12.7 (ring_in_data[5])
+     - 0
+   * - SS
+     - ring_in_* of B (34)
+     - hold
+     - 298.4
+     - 301.7
+     - +13.7 (ring_in_data[5])
+     - 11
+   * - FF
+     - ring_in_* of B (34)
+     - setup
+     - 9,171.0
+     - 9,171.0
+     - -10.0 (ring_in_data[5])
+     - 0
+   * - FF
+     - ring_in_* of B (34)
+     - hold
+     - 171.1
+     - 172.4
+     - +9.2 (ring_in_data[5])
+     - 17
+
+key_ready and result_* give the same figures as in the buffered top.
+The cause is the lumped port wire, as with the buffers, with A's output driver charging B's pin in place of the chip buffer.
+In a trial at both corners with one copy flat and the other as its model, A's model driving B's flat netlist agreed with flat timing within 4.3 ps on every hop bit, while flat A driving B's model gave the models' error within 1.0 ps.
 
 What was not checked
 --------------------

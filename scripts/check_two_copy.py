@@ -97,7 +97,9 @@ def read_slacks(path, view, problems, slews):
     return rows
 
 
-HOP_HEADER = ["port", "driver", "pin_cap_ff", "wire_cap_ff", "total_cap_ff", "driver_slew_ps", "load", "load_slew_ps"]
+HOP_HEADER = ["port", "driver", "pin_cap_ff", "wire_cap_ff", "total_cap_ff", "driver_slew_ps", "load", "load_slew_ps",
+              "a_driver", "a_pin_cap_ff", "a_wire_cap_ff", "a_total_cap_ff", "a_driver_slew_ps"]
+NUMERIC = [key for key in HOP_HEADER if key.endswith(("_ff", "_ps"))]
 
 
 def read_hop(path, problems):
@@ -112,9 +114,12 @@ def read_hop(path, problems):
         return None
     rows = {}
     for number, line in enumerate(lines[1:], 2):
-        fields = dict(zip(HOP_HEADER, line.split("\t")))
+        values = line.split("\t")
+        fields = dict(zip(HOP_HEADER, values))
         try:
-            for key in HOP_HEADER[2:6] + HOP_HEADER[7:]:
+            if len(values) != len(HOP_HEADER):
+                raise ValueError
+            for key in NUMERIC:
                 fields[key] = float(fields[key])
         except (KeyError, ValueError):
             problems.fail(f"{path}:{number} cannot be parsed: {line}")
@@ -132,16 +137,25 @@ def report_hop(args, corner, problems):
     model = read_hop(args.dir / f"model_{corner}.hop.tsv", problems)
     if flat is None or model is None:
         return
+    if set(flat) != set(model):
+        problems.fail(f"{corner}: the sessions list different ring hop nets")
+        return
+
+    # The model's ring outputs carry no capacitance, so the model session's
+    # load on them is all outside copy A.
     slew = max(flat.values(), key=lambda row: row["load_slew_ps"])
     edge = max(model.values(), key=lambda row: row["load_slew_ps"])
-    total = max(flat.values(), key=lambda row: row["total_cap_ff"])
+    total = max(flat.values(), key=lambda row: row["a_total_cap_ff"])
+    outside = max(model.values(), key=lambda row: row["a_total_cap_ff"])
     pin = max(model.values(), key=lambda row: row["pin_cap_ff"])
-    own = max(flat, key=lambda port: flat[port]["total_cap_ff"] - model[port]["pin_cap_ff"])
+    own = max(flat, key=lambda port: flat[port]["a_total_cap_ff"] - model[port]["a_total_cap_ff"])
     print(f"TWO COPY CHECK {corner}: ring hop, worst slew at B's first gates (flat) {slew['load_slew_ps']:.1f} ps "
-          f"at {slew['load']} ({slew['port']}), at B's model pins {edge['load_slew_ps']:.1f} ps ({edge['port']}); "
-          f"A's drivers see up to {total['total_cap_ff']:.2f} fF ({total['port']}), of which B's pin "
-          f"{model[total['port']]['pin_cap_ff']:.2f} fF; B's pins up to {pin['pin_cap_ff']:.2f} fF ({pin['port']}), "
-          f"A's own port wire up to {flat[own]['total_cap_ff'] - model[own]['pin_cap_ff']:.2f} fF ({own}) "
+          f"at {slew['load']} ({slew['port']}), driven by {slew['driver']} with {slew['driver_slew_ps']:.1f} ps, "
+          f"at B's model pins {edge['load_slew_ps']:.1f} ps ({edge['port']}); "
+          f"A's drivers see up to {total['a_total_cap_ff']:.2f} fF ({total['port']}), of which outside A "
+          f"{model[total['port']]['a_total_cap_ff']:.2f} fF, and up to {outside['a_total_cap_ff']:.2f} fF outside A "
+          f"({outside['port']}); B's pins up to {pin['pin_cap_ff']:.2f} fF ({pin['port']}), "
+          f"A's own port wire up to {flat[own]['a_total_cap_ff'] - model[own]['a_total_cap_ff']:.2f} fF ({own}) "
           "(not compared)")
 
 

@@ -178,16 +178,20 @@ foreach {group pin ends} $groups {
 close $handle
 
 # RING HOP NETS
-# The load that each of A's ring output drivers sees and the edge that
-# reaches B's first gates (flat) or B's model pin (model), for the record.
-# report_net on the top net covers the whole net across both copies.
-set handle [open $stem.hop.tsv w]
-puts $handle "port\tdriver\tpin_cap_ff\twire_cap_ff\ttotal_cap_ff\tdriver_slew_ps\tload\tload_slew_ps"
-foreach pin [get_pins u_slice_b/ring_in_*] {
+# The load that each of A's ring output drivers sees, the net that drives
+# B's pin (the same net on a direct hop) and the edge that reaches B's first
+# gates (flat) or B's model pin (model), for the record. report_net on the
+# top net covers the whole net across both copies.
+proc net_figures { pin } {
   sta::redirect_string_begin
   report_net -digits 3 [get_full_name [get_nets -of_objects $pin]]
   set text [sta::redirect_string_end]
   set figures {}
+  if {![regexp {\nDriver pins\n (\S+) } $text -> driver]} {
+    puts "Error: no driver in report_net at [get_full_name $pin]."
+    exit 1
+  }
+  lappend figures $driver
   foreach kind {Pin Wire Total} {
     if {![regexp "\n $kind capacitance: \\S*?(\[0-9.\]+)\n" $text -> value]} {
       puts "Error: no $kind capacitance in report_net at [get_full_name $pin]."
@@ -195,12 +199,23 @@ foreach pin [get_pins u_slice_b/ring_in_*] {
     }
     lappend figures $value
   }
-  if {![regexp {\nDriver pins\n (\S+) } $text -> driver]} {
-    puts "Error: no driver in report_net at [get_full_name $pin]."
+  set slew [expr {max([get_property [get_pins $driver] slew_max_rise],
+    [get_property [get_pins $driver] slew_max_fall])}]
+  lappend figures [format %.2f $slew]
+  return $figures
+}
+
+set handle [open $stem.hop.tsv w]
+puts $handle [join {port driver pin_cap_ff wire_cap_ff total_cap_ff driver_slew_ps load load_slew_ps
+  a_driver a_pin_cap_ff a_wire_cap_ff a_total_cap_ff a_driver_slew_ps} "\t"]
+foreach pin [get_pins u_slice_b/ring_in_*] {
+  set figures [net_figures $pin]
+  set source [get_pins u_slice_a/[string map {ring_in_ ring_out_} [get_name $pin]]]
+  if {[llength $source] != 1} {
+    puts "Error: no ring output of copy A for [get_full_name $pin]."
     exit 1
   }
-  set driver_slew [expr {max([get_property [get_pins $driver] slew_max_rise],
-    [get_property [get_pins $driver] slew_max_fall])}]
+  set source_figures [net_figures $source]
 
   set loads [list $pin]
   if {$view eq "flat"} {
@@ -226,8 +241,8 @@ foreach pin [get_pins u_slice_b/ring_in_*] {
       }
     }
   }
-  puts $handle [join [list [get_name $pin] $driver {*}$figures [format %.2f $driver_slew] \
-    $worst_load [format %.2f $worst_slew]] "\t"]
+  puts $handle [join [list [get_name $pin] {*}$figures $worst_load [format %.2f $worst_slew] \
+    {*}$source_figures] "\t"]
 }
 close $handle
 
