@@ -349,9 +349,10 @@ views: $(FINISHED)
 # CHECK OF THE VIEWS
 # Each timing model against the flat routed block at its corner, with the
 # same parasitics and constraints, arc by arc at every port, and setup and
-# hold at the index points of their tables and between them; the abstract
-# against the database; the hand-off constraints read without the sign-off
-# helper.
+# hold with a BUFx2_ASAP7_75t_R driving every data input on both sides, at
+# the transitions on its input that the tables were measured at and between
+# them; the abstract against the database; the hand-off constraints read
+# without the sign-off helper.
 .PHONY: check-views check-views-fault
 VIEWS_CHECK := build/checks/views
 VIEWS_CHECK_ARGS := --sdc constraints/flow.sdc --macro-lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_256x256.lib
@@ -366,9 +367,10 @@ check-views:
 
 # The check must fail on a slow model written with the port drivers in, on
 # the late slow model offered as the early one, on an early model edited away
-# from the late one, on slow models whose setup and hold tables keep their
-# 5 ps value at every input transition, on the abstract as write_abstract_lef
-# leaves it, and on the sign-off constraints, which need the sign-off helper.
+# from the late one, on slow models whose setup and hold tables are indexed
+# by the transition at the driver's input in place of the edge at the pin, on
+# the abstract as write_abstract_lef leaves it, and on the sign-off
+# constraints, which need the sign-off helper.
 VIEWS_FAULT := build/checks/views_fault
 check-views-fault:
 	rm -rf $(VIEWS_FAULT)
@@ -398,15 +400,15 @@ check-views-fault:
 	  > $(VIEWS_FAULT)/early_edited.log
 	grep -q "^FAIL slow early model differs from the late one" $(VIEWS_FAULT)/early_edited.log
 	grep -q "^FAIL slow early model .* above the late model" $(VIEWS_FAULT)/early_edited.log
-	mkdir -p $(VIEWS_FAULT)/flat_tables
+	mkdir -p $(VIEWS_FAULT)/driver_index
 	for model in acl_slice_slow acl_slice_slow_early; do \
-	  sed -f tests/cases/views_flat_input_tables.sed $(VIEWS)/$$model.lib > $(VIEWS_FAULT)/flat_tables/$$model.lib || exit 1; \
+	  sed -f tests/cases/views_driver_index.sed $(VIEWS)/$$model.lib > $(VIEWS_FAULT)/driver_index/$$model.lib || exit 1; \
 	done
-	! python3 scripts/check_views.py --views $(VIEWS_FAULT)/flat_tables --flat $(VIEWS_FAULT)/check \
-	  --out $(VIEWS_FAULT)/check_flat_tables --corners slow --parts liberty $(VIEWS_CHECK_ARGS) \
-	  > $(VIEWS_FAULT)/flat_tables.log
-	grep -q "^FAIL slow hold ring_in_.* at 240 ps: model" $(VIEWS_FAULT)/flat_tables.log
-	grep -q "^FAIL slow setup key_.* at 320 ps: model" $(VIEWS_FAULT)/flat_tables.log
+	! python3 scripts/check_views.py --views $(VIEWS_FAULT)/driver_index --flat $(VIEWS_FAULT)/check \
+	  --out $(VIEWS_FAULT)/check_driver_index --corners slow --parts liberty $(VIEWS_CHECK_ARGS) \
+	  > $(VIEWS_FAULT)/driver_index.log
+	grep -q "^FAIL slow hold ring_in_.* ps: model" $(VIEWS_FAULT)/driver_index.log
+	grep -q "^FAIL slow setup ring_in_.* ps: model" $(VIEWS_FAULT)/driver_index.log
 	mkdir -p $(VIEWS_FAULT)/raw
 	cp $(VIEWS_FAULT)/work/acl_slice_raw.lef $(VIEWS_FAULT)/raw/acl_slice.lef
 	cp $(VIEWS_FAULT)/views/acl_slice_slow.lib constraints/interface.sdc $(VIEWS_FAULT)/raw/
@@ -426,8 +428,8 @@ check-views-fault:
 # and its ideal wires from the abstract. Each session runs on two threads.
 # check-two-copy puts a BUFx2_ASAP7_75t_R in front of each of the second
 # copy's ring inputs, as the port budgets require. check-two-copy-direct wires
-# the hop straight through and is a known miss, because the model pins lump
-# their port wires.
+# the hop straight through and is a known miss, because the models' input
+# tables hold for a BUFx2_ASAP7_75t_R at the pin alone.
 .PHONY: check-two-copy check-two-copy-direct check-two-copy-fault
 TWO_COPY := build/two_copy
 TWO_COPY_DIRECT := build/two_copy_direct

@@ -250,7 +250,8 @@ The port budgets count from the mean arrival of each clock at the slice's regist
 Sign-off drives every input, the clocks included, from a BUFx2_ASAP7_75t_R.
 That gives core_clk a transition of 68 to 73 ps at its pin at SS, 45 to 47 ps at TT and 32 to 34 ps at FF, and ring_clk 38 to 42 ps at SS and 19 to 20 ps at FF.
 These are the clock input slews at which the slack and arrival figures above were measured, and the chip's clock drivers must be no slower.
-The timing views are written without port drivers, so they take an ideal edge at every pin, and the chip's own driver and wire come on top in its timing.
+The timing views take an ideal edge at the clock pins, and the chip's own clock driver and wire come on top in its timing.
+Their setup and hold tables at the data inputs assume a BUFx2_ASAP7_75t_R driving each pin (see `Hand-off views`_).
 
 All 16 copies take ring_clk from one source, because each hop of the ring from one slice to the next is a ring_clk path.
 
@@ -579,7 +580,7 @@ A session with both corners loaded would give the fast model the slow clock-to-o
      - the abstract (outline, signal pins on M4 and M5, bump pins on M9, obstructions), written in the SS session
    * - Liberty, late
      - SS (0.63 V, 100 C), FF (0.77 V, 0 C)
-     - acl_slice_slow.lib and acl_slice_fast.lib, a timing model of each corner with the latest clock-to-output and output slew, for max paths, and setup and hold against the input transition, written from constraints without port drivers, with propagated clocks and the extracted parasitics
+     - acl_slice_slow.lib and acl_slice_fast.lib, a timing model of each corner with the latest clock-to-output and output slew, for max paths, and setup and hold for a BUFx2_ASAP7_75t_R at each data input, with propagated clocks and the extracted parasitics
    * - Liberty, early
      - SS, FF
      - acl_slice_slow_early.lib and acl_slice_fast_early.lib, the same model with the earliest clock-to-output and output slew, for min paths, written in the same session
@@ -593,18 +594,33 @@ A session with both corners loaded would give the fast model the slow clock-to-o
      - SS, FF
      - the constraints of each mode (func, shift) and corner, with the port budgets as plain delays against the clock ports
 
-The Liberty views are written without the driving cell on the ports, because the model writer adds the clock port's driver to every arc and would make hold at the chip level look better than flat timing.
+The model writer runs without drivers on the ports, because it adds the clock port's driver to every arc and would make hold at the chip level look better than flat timing.
 The model writer's own setup and hold values set the derates aside and were up to 35 ps optimistic at SS, and its clock-to-output lumped the output wire's capacitance and missed its resistance (up to 30 ps off).
 The models therefore keep the writer's structure and take their values from the flat routed block.
 
-Setup and hold of every data input are tables against the transition at the input pin, because the path behind a slow edge is slower.
-In the slow model, for example, hold at ring_in_data[25] falls by 21 to 34 ps from a 5 ps edge to a 300 ps edge, and setup rises by 24 to 39 ps.
-The session measures each table on the flat block with the block's 5% derates, with set_input_transition on every data input at each index point in turn.
-The index points are 5, 10, 20, 40, 80, 160 and 320 ps, the kit's own transition axis, so the tables bend where the tables of the first gate behind the pin bend.
-The last point is the kit's 320 ps slew limit, above the 292 ps that the ring hop between two copies gives at a model pin (see `Two copies at the top`_).
-OpenSTA reads the tables at the transition that it computes at the model's pin, linearly between index points and extrapolated beyond them.
+The setup and hold tables of every data input assume a BUFx2_ASAP7_75t_R driving the pin, the driver that `Port budgets`_ require and that sign-off puts on every input.
+A model pin carries its port wire and first gate as one lumped capacitance (up to 25.3 fF on ring_in_data[13], behind about 2 kohm of wire).
+The chip's timer drives that whole capacitance, while in the flat block the wire's resistance shields the driver from part of it.
+In the two-copy top at SS (see `Two copies at the top`_) the buffer on ring_in_data[5] falling takes 72.1 ps into the model pin and 55.0 ps into the flat block, and tables taken with an ideal edge at the pin read hop hold there up to 13.2 ps optimistic.
+The tables are therefore referred to the arrival that the timer gives the buffer at the model pin:
+
+- The session measures setup and hold on the flat block with the block's 5% derates and set_driving_cell BUFx2_ASAP7_75t_R on every data input, at 5, 10, 20, 40, 80, 160 and 320 ps at the buffer's input A (the kit's transition axis).
+- OpenSTA puts the driver's delay into the port wire, less its delay into no load, on the flat arrival. Each entry is moved by the difference between the buffer's delay into the model pin's capacitance and its delay into no load, both read from the buffer's Liberty tables, derated as the constraints derate cells (1.05 for setup, 0.95 for hold), taken off setup and added to hold.
+- Each entry is indexed by the edge that the buffer gives into the model pin's capacitance, so each table carries its own index_1.
+
+A timer that puts the same buffer at the pin and derates it as we do then reproduces the flat setup and hold.
+Into a large capacitance the buffer's edge hardly moves with its input transition (143.5 to 147.4 ps on ring_in_data[5] rising at SS).
+The index must rise, so a point whose edge is less than 0.5 ps beyond the one before is left out, and each table has 3 to 5 points.
+OpenSTA reads the tables linearly between index points and extrapolates beyond them.
 The early model carries the same tables as the late one.
 Only the setup arcs of core_rst_n and ring_rst_n keep the writer's scalar values, because their paths end on the 1 ns bound (see `Resets`_).
+
+The tables are exact for BUFx2_ASAP7_75t_R alone.
+A stronger driver gives a faster edge, below each table's index, and a weaker one a slower edge, above it, and OpenSTA extrapolates there along the slope of the buffer's own input transitions, which is not the slope of the driver's strength.
+We ran the two-copy top of `Two copies at the top`_ with the chip buffers swapped, outside make.
+With BUFx4_ASAP7_75t_R the models read hop hold up to 17.1 ps too low at SS and 7.4 ps at FF, which is safe, but hop setup up to 17.8 ps and 10.4 ps too high.
+With the weaker HB1xp67_ASAP7_75t_R, which breaks the port budgets, they read hop hold up to 42.7 ps too high at SS.
+A chip that drives an input with another cell must time that pin flat or keep that margin.
 
 Clock-to-output and output slew are measured with the derates switched off, at each table load, along the latest path to each output for the late model and along the earliest for the early model.
 The output pins carry no capacitance of their own, since the tables are indexed by the load that the chip puts on the pin.
@@ -675,15 +691,16 @@ Checks of the views
 Two checks hold the views.
 Our view check (make check-views) times the flat routed block at each corner and compares every port arc of the Liberty models with it, within 5 ps or 2%.
 It reads each pair as the chip does, so the late model's clock-to-output and setup are held to the flat block's latest paths and the early model's clock-to-output and hold to its earliest.
-Setup and hold are compared at every index point of the tables and at 30, 120 and 240 ps between them, with the same transition set on every data input of the flat block and of the model.
+Setup and hold are compared with set_driving_cell BUFx2_ASAP7_75t_R on every data input of the flat block and of the model, at the transitions at its input that the tables were measured at and at 30, 120 and 240 ps between them.
 An input arc that the flat block has must be a table against the input transition in the model.
 It also requires the early model to match the late one in everything but clock-to-output and output slew, and its clock-to-output to be no later than the late one at any table load.
 Further, it checks the abstract's pins and obstructions against the database and that the hand-off SDC reads without the sign-off helper.
-On the tenth run's database the worst difference between a model and the flat block was 0.35 ps at SS and 0.10 ps at FF for the latest paths, and 0.33 ps at SS and 0.07 ps at FF for the earliest.
-Between index points setup and hold were within 0.81 ps at SS and 0.48 ps at FF, both on setup at ring_in_data[31] at 120 ps.
-At the index points the flat setup and hold come from the same measurement as the model's, so there the check shows only that the model carries the flat figures.
-Between them it tests the interpolation, and the clock-to-output comparison uses another session and interpolated loads.
-make check-views-fault also gives the check slow models whose tables keep their 5 ps value at every transition, as a model taken at an ideal edge would, and the check fails on them, for example with "FAIL slow hold ring_in_data[0] fall against ring_clk at 240 ps: model 243.6 ps, flat 214.7 ps".
+On the tenth run's database the worst difference between a model and the flat block was 0.42 ps at SS and 0.20 ps at FF for the latest paths, and 0.37 ps at SS and 0.17 ps at FF for the earliest, all on setup and hold at key inputs.
+Between the measured transitions setup and hold were within 0.42 ps at SS (setup at key_tuple[4], 30 ps) and 0.20 ps at FF (setup at key_profile[2], 240 ps).
+At the measured transitions the flat figures come from the same measurement as the model's.
+There the check tests the driver's delay and edge into the model pin, which the model session computes with OpenSTA's own delay calculation and the views session from the buffer's tables.
+Between them it also tests the interpolation, and the clock-to-output comparison uses another session and interpolated loads.
+make check-views-fault also gives the check slow models whose tables are indexed by the transition at the buffer's input, at which they were measured, in place of the edge at the pin, and the check fails on them, for example with "FAIL slow hold ring_in_data[13] fall against ring_clk at 30 ps: model 92.8 ps, flat 104.9 ps".
 Sign-off's rebuilt check holds the committed views, the early models included, to the ones that make views builds afresh, with Liberty figures within 1% or 0.5 ps.
 Our view check lets a model differ from flat timing by 5 ps or 2%, whichever is larger.
 At FF that is 5.0 ps on the hold arcs and up to 8.4 ps on the earliest clock-to-output, and chip-level hold at the slice's ports should keep that margin beyond what the views show, although the models came far closer.
@@ -739,16 +756,16 @@ OpenSTA also stops the clock at every clock gate while scan_en is high, and in a
      - ring_in_* of B (34)
      - setup
      - 8,707.8
-     - 8,698.4
-     - -12.1 (ring_in_data[5])
+     - 8,706.5
+     - -1.5 (ring_in_data[3])
      - 0
    * - SS
      - ring_in_* of B (34)
      - hold
      - 325.2
-     - 328.2
-     - +13.2 (ring_in_data[5])
-     - 8
+     - 325.3
+     - +1.5 (ring_in_data[3])
+     - 0
    * - SS
      - key_ready (2)
      - setup
@@ -781,16 +798,16 @@ OpenSTA also stops the clock at every clock gate while scan_en is high, and in a
      - ring_in_* of B (34)
      - setup
      - 9,149.3
-     - 9,142.3
-     - -10.4 (ring_in_data[5])
+     - 9,149.1
+     - -1.0 (ring_in_data[0])
      - 0
    * - FF
      - ring_in_* of B (34)
      - hold
      - 180.1
-     - 184.1
-     - +9.6 (ring_in_data[5])
-     - 23
+     - 180.1
+     - +0.9 (ring_in_data[0])
+     - 0
    * - FF
      - key_ready (2)
      - setup
@@ -820,27 +837,11 @@ OpenSTA also stops the clock at every clock gate while scan_en is high, and in a
      - 0.0 (result_rule[4])
      - 0
 
-key_ready and result_* agree within 1 ps at both corners, for setup and for hold.
+Every port agrees within 1.6 ps at both corners, for setup and for hold, and make check-two-copy passes.
+On the ring hop 29 of the 34 bits agree within 0.3 ps at SS and 0.12 ps at FF.
+The other five, ring_in_data[0] to ring_in_data[4], differ by 1.0 to 1.5 ps at SS and 0.1 to 1.0 ps at FF, with setup and hold moved by about the same amount in opposite directions, so the arrival at B's pin differs.
+Their drivers in A are repair buffers rather than output buffers, and the residue was not traced further.
 Read as the early model, the late one reads hold at key_ready 66.2 ps too high at SS, and make check-two-copy-fault fails on it.
-
-The ring hop does not agree, and make check-two-copy fails on 31 hop checks, 8 at SS and 23 at FF, all on hold.
-The models read hop hold up to 13.2 ps too high at SS and 9.6 ps at FF (ring_in_data[5]), which is optimistic, and hop setup up to 12.1 ps and 10.4 ps too low, which is safe.
-The 9 hop bits whose pin on B carries under 4 fF agree within 4.1 ps at SS and 2.1 ps at FF.
-The other 25 carry 10.8 to 25.4 fF and read hold 5.7 to 13.2 ps too high at SS and 4.8 to 9.6 ps at FF.
-
-The error lies at B's input pin, and the chip buffer does not remove it.
-B's model pin carries its port wire and first gate as one lumped capacitance (19.6 fF on ring_in_data[5], whose wire has about 2.1 kohm).
-OpenSTA computes the buffer's delay as if all of it sat at the pin, while in the flat run the wire's resistance shields its far end and the buffer sees an effective 12.3 to 14.2 fF.
-On the falling edge of ring_in_data[5] at SS the buffer then takes 72.1 ps in the model run and 55.0 ps in the flat run.
-Over the 25 bits with a long port wire this adds 6.0 to 17.1 ps at SS and 5.3 to 13.6 ps at FF, and B's table, measured from an ideal ramp at the pin, gives back 1.0 to 4.1 ps.
-Most of A's ring output drivers (29 of 34) are BUFx2 cells as well, and B's port wire is as long as before, so the error stays at the size it has with the direct hop.
-Neither the clock edge nor the interpolation adds to it, since B's capture clock reaches cmd_address[5] at 298.28 ps at SS in the flat run and in the block alone, and the tables follow the flat block within 0.81 ps between index points.
-
-A smaller pin capacitance alone does not close the gap.
-In a trial with run-time copies of the models whose ring_in_* pins carry the buffer's effective capacitance, the error changed sign, to hold up to 7.9 ps too low at SS and 7.0 ps at FF (11 checks over the limit at FF).
-The model pin then sees a faster edge than the flat run gives (ring_in_data[13] at FF, 52 ps against 77 ps), and the table is read at that edge.
-Closing the gap needs input buffers next to B's ring_in_* pins, so that the port wires become short, or input tables measured with a BUFx2_ASAP7_75t_R driving each data input, as sign-off drives it, and referred to the lumped pin.
-Neither has been done.
 
 The hop loads and edges below are printed by make check-two-copy for each corner and not judged, since slew and load are sign-off's checks.
 
@@ -876,7 +877,7 @@ The hop loads and edges below are printed by make check-two-copy for each corner
 
 The largest load is on ring_in_data[25] in every case, and 9.39 fF of it is A's own port wire.
 The slowest edges are at input133/A behind ring_in_data[13] with the buffers and at input146/A behind ring_in_data[25] without them.
-With the buffers every ring_out_* of A drives only a buffer's input, well within the 10 fF of `Port budgets`_, and each pin of B is driven as sign-off drives it.
+With the buffers every ring_out_* of A drives only a buffer's input, well within the 10 fF of `Port budgets`_, and each pin of B is driven as sign-off drives it and as its tables assume.
 
 Inside each copy the flat run reads what sign-off read for the block alone.
 The worst checks in copy A are 141.0 ps of setup at SS and 7.53 ps of hold at FF, the figures of `Port budgets`_ and `Hold margin inside the block`_, so two copies with ideal clock edges took nothing off the hold inside the block.
@@ -900,7 +901,7 @@ make check-two-copy-direct times the same top with A's ring_out_* wired straight
 That breaks the port budgets.
 B's pins alone present up to 25.3 fF (ring_in_data[13]), and A's drivers see up to 29.7 fF, against the 10 fF allowed on ring_out_*.
 The first gate behind ring_in_data[25] in B sees a 350.6 ps edge at SS, over the kit's 320 ps limit.
-The check stays as a known miss and fails on 28 hop hold checks, 11 at SS and 17 at FF.
+The check stays as a known miss and fails on 8 hop hold checks, 3 at SS and 5 at FF.
 
 .. list-table:: Ring hop slack, make check-two-copy-direct on the tenth run's database (ps)
    :header-rows: 1
@@ -917,34 +918,35 @@ The check stays as a known miss and fails on 28 hop hold checks, 11 at SS and 17
      - ring_in_* of B (34)
      - setup
      - 8,773.3
-     - 8,772.4
-     - -12.7 (ring_in_data[5])
+     - 8,778.4
+     - -21.0 (ring_in_data[25])
      - 0
    * - SS
      - ring_in_* of B (34)
      - hold
      - 298.4
-     - 301.7
-     - +13.7 (ring_in_data[5])
-     - 11
+     - 296.2
+     - -19.1 (ring_in_data[1])
+     - 3
    * - FF
      - ring_in_* of B (34)
      - setup
      - 9,171.0
-     - 9,171.0
-     - -10.0 (ring_in_data[5])
+     - 9,178.8
+     - -17.9 (ring_in_data[25])
      - 0
    * - FF
      - ring_in_* of B (34)
      - hold
      - 171.1
-     - 172.4
-     - +9.2 (ring_in_data[5])
-     - 17
+     - 167.1
+     - +24.7 (ring_in_data[25])
+     - 5
 
 key_ready and result_* give the same figures as in the buffered top.
-The cause is the lumped port wire, as with the buffers, with A's output driver charging B's pin in place of the chip buffer.
-In a trial at both corners with one copy flat and the other as its model, A's model driving B's flat netlist agreed with flat timing within 4.3 ps on every hop bit, while flat A driving B's model gave the models' error within 1.0 ps.
+B's tables hold for a BUFx2_ASAP7_75t_R at the pin, while here A's output driver charges B's pin through A's own port wire.
+On ring_in_data[25] the edge at B's model pin (291.8 ps at SS, 226.9 ps at FF) lies far above the tables' index (148.2 to 152.1 ps rising at SS, 63.0 to 65.6 ps at FF), and the extrapolated hold reads 17.4 ps too high at SS and 24.7 ps at FF, which is optimistic.
+The other misses, on ring_in_data[0], [1], [3] and [28], read hold 5.1 to 19.1 ps too low, which is safe.
 
 What was not checked
 --------------------

@@ -269,6 +269,34 @@ def read_arcs(path, problems, side):
     return arcs
 
 
+def read_driver(path, problems):
+    """The port driver of the flat session and the transitions on its input."""
+    try:
+        lines = pathlib.Path(path).read_text().splitlines()
+    except OSError as error:
+        problems.fail("arcs", f"driver: {error}")
+        return None
+    name, slews = None, {"table": set(), "between": set()}
+    if not lines or lines[0].split("\t") != ["kind", "value"]:
+        problems.fail("arcs", f"driver: {path} has no kind and value header")
+        return None
+    for number, line in enumerate(lines[1:], 2):
+        fields = line.split("\t")
+        try:
+            kind, value = fields
+            if kind == "driver":
+                name = value
+            else:
+                slews[kind].add(float(value))
+        except (ValueError, KeyError):
+            problems.fail("arcs", f"driver: {path}:{number} cannot be parsed: {line}")
+            return None
+    if name is None or len(slews["table"]) < 2 or not slews["between"]:
+        problems.fail("arcs", f"driver: {path} names no driver or too few transitions")
+        return None
+    return name, slews["table"], slews["between"]
+
+
 def port_clock(port):
     for pattern, clock in PORT_CLOCKS:
         if re.fullmatch(pattern, port):
@@ -326,10 +354,15 @@ def check_liberty(args, corner, problems):
     wrapper = out / f"wrapper_{corner}.v"
     wrapper.write_text(wrapper_verilog(cell, pins, top))
     model_arcs = out / f"model_{corner}.tsv"
+    libs = args.flat / f"libs_{corner}.txt"
+    if not libs.is_file():
+        problems.fail("liberty", f"no cell library list {libs} from the flat session")
+        return
     environment = {
         "MODEL_LIB": str(lib.resolve()),
         "EARLY_LIB": str(early_lib.resolve()),
         "MACRO_LIB": args.macro_lib,
+        "CELL_LIBS": " ".join(libs.read_text().split()),
         "WRAPPER": str(wrapper.resolve()),
         "WRAPPER_TOP": top,
         "VIEWS_SDC": " ".join(str(pathlib.Path(sdc).resolve()) for sdc in args.sdc),
@@ -347,13 +380,17 @@ def check_liberty(args, corner, problems):
 
     # INPUT TABLES
     # Every measured input arc is a table against the transition at the pin,
-    # and the flat block is measured at each index point and between them.
+    # and both sides are measured behind the port driver at the transitions
+    # on its input that the tables were made from and between them.
+    driver = read_driver(args.flat / f"driver_{corner}.tsv", problems)
+    if driver is None:
+        return
+    name, table_slews, between_slews = driver
     tables = input_tables(library)
     measured = {}
     for (port, arc, clock, transition, slew), value in flat.items():
         if arc in INPUT_ARCS and value is not None:
             measured.setdefault((port, arc, clock, transition), set()).add(slew)
-    index_points = set()
     for key, slews in sorted(measured.items()):
         port, arc, clock, transition = key
         group = f"{corner} {arc} tables"
@@ -362,13 +399,9 @@ def check_liberty(args, corner, problems):
             problems.fail(group, f"{corner} {arc} {port} {transition} against {clock} is no table against "
                           "the input transition in the model")
             continue
-        index_points.update(index)
-        if not set(index) <= slews:
-            problems.fail(group, f"{corner} {arc} {port} {transition} against {clock}: the flat block is not "
-                          f"measured at index points {sorted(set(index) - slews)} ps")
-        if not any(index[0] < slew < index[-1] and slew not in index for slew in slews):
-            problems.fail(group, f"{corner} {arc} {port} {transition} against {clock}: the flat block is not "
-                          "measured between index points")
+        if slews != table_slews | between_slews:
+            problems.fail(group, f"{corner} {arc} {port} {transition} against {clock}: the flat block is "
+                          f"measured at {sorted(slews)} ps, not at {sorted(table_slews | between_slews)} ps")
 
     # ARC BY ARC
     # Late arcs come from the late model and early arcs from the early model,
@@ -381,8 +414,8 @@ def check_liberty(args, corner, problems):
         group = f"{corner} {arc} {port_group(port)}"
         where = f"{transition} against {clock}"
         if slew is not None:
-            between = min(index_points, default=0) < slew < max(index_points, default=0)
-            group += " at index points" if slew in index_points else " between them" if between else " off the index"
+            group += " at table points" if slew in table_slews else " between them" if slew in between_slews \
+                else " elsewhere"
             where += f" at {slew:g} ps"
         if arc not in COMPARED:
             problems.fail("arcs", f"{corner} unknown arc {arc} at {port}")
@@ -409,9 +442,9 @@ def check_liberty(args, corner, problems):
             problems.fail(group, f"{corner} {arc} {port} {where}: model {model_value:.1f} ps, "
                           f"flat {flat_value:.1f} ps, off by {difference:+.1f} ps against {limit:.1f} ps")
 
-    print(f"VIEWS CHECK {corner}: {compared} arcs compared, inputs at "
-          f"{', '.join(f'{slew:g}' for slew in sorted({key[4] for key in flat if key[4] is not None}))} ps, "
-          f"index points {', '.join(f'{slew:g}' for slew in sorted(index_points))} ps")
+    print(f"VIEWS CHECK {corner}: {compared} arcs compared, inputs behind {name} with "
+          f"{', '.join(f'{slew:g}' for slew in sorted(table_slews))} ps at its input for the tables and "
+          f"{', '.join(f'{slew:g}' for slew in sorted(between_slews))} ps between them")
     for group, (_, difference, limit, port, transition, slew, flat_value, model_value) in sorted(worst.items()):
         edge = "" if slew is None else f" {slew:g} ps"
         print(f"  {group:62s} worst {difference:+7.2f} ps (limit {limit:5.2f}) at {port} {transition}{edge}: "

@@ -16,10 +16,20 @@ read_db $::env(RESULTS_DIR)/6_final.odb
 read_spef $::env(VIEWS_DIR)/acl_slice_$view_corner.spef
 port_arcs::read_constraints $::env(VIEWS_SDC)
 set_propagated_clock [all_clocks]
-# Inputs at the index points of the models' tables and between them.
+# Inputs behind the port driver, at the transitions on its input that the
+# models' tables were measured at and between them.
 port_arcs::write $out/flat_$view_corner.tsv {inputs outputs} \
   [concat $port_arcs::table_slews $port_arcs::between_slews]
 puts "VIEWS CHECK flat arcs $out/flat_$view_corner.tsv"
+set handle [open $out/driver_$view_corner.tsv w]
+puts $handle "kind\tvalue"
+puts $handle "driver\t$port_arcs::driver"
+foreach {kind slews} [list table $port_arcs::table_slews between $port_arcs::between_slews] {
+  foreach slew $slews {
+    puts $handle "$kind\t$slew"
+  }
+}
+close $handle
 
 # The corner's cell libraries, for reading the hand-off constraints.
 set handle [open $out/libs_$view_corner.txt w]

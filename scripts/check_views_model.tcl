@@ -2,8 +2,8 @@ source [file join [file dirname [info script]] port_arcs.tcl]
 
 # The model is read first, so that the session takes its units (ps and fF,
 # as the constraints use). The kit's SRAM view gives the SRAM derate of the
-# constraints a cell to name, and the hand-off constraints also name the
-# driver cell of the ports.
+# constraints a cell to name, and the cell libraries give the driver cell of
+# the ports.
 if {[catch {
   # Late model for max paths, early model for min paths
   if {[info exists ::env(EARLY_LIB)]} {

@@ -1,10 +1,15 @@
 namespace eval port_arcs {
   variable clocks {core_clk ring_clk}
-  # Input transitions of the setup and hold tables (ps), the kit's own axis,
-  # which ends at its 320 ps slew limit
+  # Every data input is measured behind the chip driver that the port budgets
+  # require, with these transitions at its input A (ps). They are the kit's
+  # own axis, which ends at its 320 ps slew limit.
+  variable driver BUFx2_ASAP7_75t_R
+  variable driver_pin Y
   variable table_slews {5 10 20 40 80 160 320}
   # Transitions between them at which the check holds the interpolation
   variable between_slews {30 120 240}
+  # Global derates of the constraints, which the timer also puts on the driver
+  variable derates [dict create early 1.0 late 1.0]
 }
 
 # The constraints are read with set_driving_cell left out. The chip puts its
@@ -13,6 +18,11 @@ namespace eval port_arcs {
 proc port_arcs::read_constraints { files } {
   rename ::set_driving_cell ::port_arcs::kept_set_driving_cell
   proc ::set_driving_cell { args } {}
+  rename ::set_timing_derate ::port_arcs::kept_set_timing_derate
+  proc ::set_timing_derate { args } {
+    ::port_arcs::kept_set_timing_derate {*}$args
+    ::port_arcs::note_derate $args
+  }
   set failed [catch {
     foreach file $files {
       read_sdc $file
@@ -20,8 +30,25 @@ proc port_arcs::read_constraints { files } {
   } message options]
   rename ::set_driving_cell {}
   rename ::port_arcs::kept_set_driving_cell ::set_driving_cell
+  rename ::set_timing_derate {}
+  rename ::port_arcs::kept_set_timing_derate ::set_timing_derate
   if {$failed} {
     return -options $options $message
+  }
+}
+
+# A derate on every cell delay, without objects, reaches the port driver too.
+proc port_arcs::note_derate { arguments } {
+  variable derates
+  set words [lsearch -all -inline -not -glob $arguments -*]
+  if {[llength $words] != 1 || "-cell_check" in $arguments || "-clock" in $arguments
+      || ("-net_delay" in $arguments && "-cell_delay" ni $arguments)} {
+    return
+  }
+  foreach side {early late} {
+    if {"-$side" in $arguments} {
+      dict set derates $side [lindex $words 0]
+    }
   }
 }
 
@@ -75,11 +102,16 @@ proc port_arcs::check_end { port transition clock side pins } {
 # Setup and hold against the clock at its port, as a timing model states
 # them: with the input changing at the clock edge, setup is the data delay
 # less the capture clock latency plus the register's setup time, and hold
-# the reverse. The derates of the constraints apply. Each value is measured
-# at every transition in slews, set on all data inputs at once, since no
-# input's paths depend on another input's edge.
+# the reverse. The derates of the constraints apply. Each input is driven by
+# the chip driver with every transition of slews at the driver's input, set
+# on all data inputs at once, since no input's paths depend on another
+# input's edge. The timer adds the driver's delay into the port's wire less
+# its delay into no load, so the values count from the driver's input with
+# that zero-load delay taken off.
 proc port_arcs::write_inputs { handle slews } {
   variable clocks
+  variable driver
+  variable driver_pin
   set inputs [data_ports input]
   foreach clock $clocks {
     set_input_delay 0 -clock [get_clocks $clock] [get_ports $inputs]
@@ -88,7 +120,8 @@ proc port_arcs::write_inputs { handle slews } {
       dict set reached $port [check_pins $port $clock]
     }
     foreach slew $slews {
-      set_input_transition $slew [get_ports $inputs]
+      set_driving_cell -lib_cell $driver -pin $driver_pin -input_transition_rise $slew \
+        -input_transition_fall $slew [get_ports $inputs]
       foreach port $inputs {
         set pins [dict get $reached $port]
         foreach transition {rise fall} {
@@ -107,7 +140,6 @@ proc port_arcs::write_inputs { handle slews } {
       }
     }
   }
-  set_input_transition 0 [get_ports $inputs]
 }
 
 # OUTPUTS

@@ -1,4 +1,5 @@
 import argparse
+import gzip
 import re
 import sys
 
@@ -21,8 +22,82 @@ LIBRARY = re.compile(r"^library \((\w+)\) \{$")
 TEMPLATE = re.compile(r"^(\s*)lu_table_template\(")
 SCALAR = re.compile(r"^(\s*(?:rise|fall)_constraint)\(scalar\) \{$")
 SLEW_TEMPLATE = "input_transition"
+MINIMUM_STEP_PS = 0.5
 
 CHECKS = {"setup_rising": "setup", "hold_rising": "hold"}
+
+
+DRIVER_TABLES = ("cell_rise", "cell_fall", "rise_transition", "fall_transition")
+
+
+def read_driver(paths, cell):
+    """The delay and transition tables of the driver cell, from the first library that has it."""
+    for path in paths:
+        opener = gzip.open if path.endswith(".gz") else open
+        with opener(path, "rt") as handle:
+            text = handle.read()
+        start = re.search(rf"\bcell\s*\(\s*\"?{re.escape(cell)}\"?\s*\)\s*\{{", text)
+        if not start:
+            continue
+        following = re.search(r"\n\s*cell\s*\(", text[start.end():])
+        body = text[start.end():start.end() + following.start()] if following else text[start.end():]
+        tables = {}
+        for name in DRIVER_TABLES:
+            match = re.search(rf"\b{name}\s*\([^)]*\)\s*\{{(.*?)\}}", body, re.S)
+            if not match:
+                sys.exit(f"model_checks: {cell} in {path} has no {name} table")
+            numbers = {}
+            for key in ("index_1", "index_2", "values"):
+                found = re.search(rf"\b{key}\s*\((.*?)\)\s*;", match.group(1), re.S)
+                if not found:
+                    sys.exit(f"model_checks: {cell} {name} in {path} has no {key}")
+                listed = found.group(1).replace("\\", " ")
+                numbers[key] = [float(value) for value in re.findall(r"[-+0-9.eE]+", listed)]
+            rows, columns = numbers["index_1"], numbers["index_2"]
+            if len(numbers["values"]) != len(rows) * len(columns):
+                sys.exit(f"model_checks: {cell} {name} in {path} is not {len(rows)} by {len(columns)}")
+            values = [numbers["values"][row * len(columns):(row + 1) * len(columns)] for row in range(len(rows))]
+            tables[name] = (rows, columns, values)
+        return tables
+    sys.exit(f"model_checks: no library of {' '.join(paths)} has {cell}")
+
+
+def axis_position(axis, value):
+    """Lower index and fraction along the axis, extrapolated past either end as the timer does."""
+    low = 0
+    while low < len(axis) - 2 and value >= axis[low + 1]:
+        low += 1
+    return low, (value - axis[low]) / (axis[low + 1] - axis[low])
+
+
+def lookup(table, slew, load):
+    rows, columns, values = table
+    row, x = axis_position(rows, slew)
+    column, y = axis_position(columns, load)
+    return ((1 - x) * (1 - y) * values[row][column] + x * (1 - y) * values[row + 1][column]
+            + (1 - x) * y * values[row][column + 1] + x * y * values[row + 1][column + 1])
+
+
+def driver_table(driver, capacitance, values, arc, transition, derates):
+    """Index and entries of one setup or hold table of a pin, from its checks behind the driver.
+
+    The flat arrival carries the driver's delay into the port wire less its delay into no load, while a timer
+    reading the model puts the driver's whole delay into the lumped pin capacitance, so each entry moves by the
+    derated difference between the delays into that capacitance and into no load, taken off setup and added to
+    hold. Each entry is indexed by the edge that the driver gives into the lumped pin, and as the index must
+    rise, a point less than MINIMUM_STEP_PS beyond the last kept one is left out."""
+    delay = driver[f"cell_{transition}"]
+    edge = driver[f"{transition}_transition"]
+    sign = -derates["late"] if arc == "setup" else derates["early"]
+    index, entries = [], []
+    for slew in sorted(values):
+        pin_edge = lookup(edge, slew, capacitance)
+        if index and pin_edge < index[-1] + MINIMUM_STEP_PS:
+            continue
+        extra = lookup(delay, slew, capacitance) - lookup(delay, slew, 0.0)
+        index.append(pin_edge)
+        entries.append(values[slew] + sign * extra)
+    return index, entries
 
 
 def load_key(text):
@@ -94,8 +169,12 @@ def patch(args):
     for port, clock, transition, load, value, slew in read_table(
             args.tables, ["port", "clock", "transition", "load", "ps", "slew"]):
         tables[(port, clock, transition, load_key(load))] = (float(value), float(slew))
+    driver = read_driver(args.driver_libs, args.driver)
+    derates = {"early": args.derate_early, "late": args.derate_late}
 
     used = set()
+    capacitance = {}
+    smallest_index = None
     kept = []
     renamed = False
     templated = False
@@ -113,7 +192,8 @@ def patch(args):
             line = f"library ({match.group(1)}_early) {{"
             renamed = True
 
-        # Setup and hold tables against the transition at the input pin
+        # Setup and hold tables against the transition at the input pin, each
+        # with the index of its own pin
         elif (match := TEMPLATE.match(line)) and not templated:
             indent = match.group(1)
             index = ", ".join(f"{slew:.5f}" for slew in slews)
@@ -128,7 +208,20 @@ def patch(args):
             if key in checks:
                 if not (match := SCALAR.match(line)):
                     sys.exit(f"model_checks: {pin} {kind} {table} is no scalar in {args.model}: {line.strip()}")
-                line = f"{match.group(1)}({SLEW_TEMPLATE}) {{"
+                if pin not in capacitance:
+                    sys.exit(f"model_checks: input {pin} has no capacitance in {args.model}")
+                index, entries = driver_table(driver, capacitance[pin], checks[key], key[1], key[3], derates)
+                if len(index) < 2:
+                    sys.exit(f"model_checks: {pin} {kind} {table} has {len(index)} distinct edges behind "
+                             f"{args.driver}, too few for a table")
+                smallest_index = min(len(index), smallest_index or len(index))
+                lines += [f"{match.group(1)}({SLEW_TEMPLATE}) {{",
+                          f'{match.group(1).split(table)[0]}  index_1("{", ".join(f"{edge:.5f}" for edge in index)}");']
+                checks[key] = entries
+                continue
+
+        elif (match := CAPACITANCE.match(line)) and pin and state["direction"] == "input":
+            capacitance[pin] = float(line.split(":")[1].strip(" ;"))
 
         # The table values stand for the chip's load alone, so the output pin
         # no longer adds the block's own wire to it.
@@ -139,7 +232,7 @@ def patch(args):
             transition = table.split("_")[0]
             key = (pin, CHECKS[kind], state["related"], transition)
             if key in checks:
-                values = ", ".join(f"{checks[key][slew]:.5f}" for slew in slews)
+                values = ", ".join(f"{value:.5f}" for value in checks[key])
                 line = f"{match.group(1)}{values}{match.group(3)}"
                 used.add(key)
             else:
@@ -181,21 +274,23 @@ def patch(args):
             handle.write(
                 f"/* Early timing model of acl_slice at the {args.corner} corner ({CORNERS[args.corner]}), "
                 "written by make views (flow/scripts/write_views.tcl, flow/scripts/model_checks.py) "
-                "from the routed database without port drivers, for read_liberty -min beside the late "
+                "from the routed database, for read_liberty -min beside the late "
                 f"model acl_slice_{args.corner}.lib. Clock to output and output slew are those of the "
                 "earliest paths, nominal, for the chip's load alone, and take the chip's early derate; "
-                "setup and hold are the late model's tables. */\n"
+                f"setup and hold are the late model's tables for a {args.driver} driving each input. */\n"
             )
         else:
             handle.write(
                 f"/* Timing model of acl_slice at the {args.corner} corner ({CORNERS[args.corner]}), "
                 "written by make views (flow/scripts/write_views.tcl, flow/scripts/model_checks.py) "
-                "from the routed database without port drivers. Setup and hold are tables against the "
-                "transition at the input pin and include the block's derates; clock to output is nominal, "
-                "for the chip's load alone, and takes the chip's derates. */\n"
+                f"from the routed database. Setup and hold are tables for a {args.driver} driving each input, "
+                "indexed by the edge that it gives into the pin capacitance, counted from the arrival that "
+                "the timer gives it at the pin, and include the block's derates; clock to output is "
+                "nominal, for the chip's load alone, and takes the chip's derates. */\n"
             )
         handle.write("\n".join(lines) + "\n")
-    print(f"model_checks: {len(used)} setup and hold tables at {', '.join(f'{slew:g}' for slew in slews)} ps "
+    print(f"model_checks: {len(used)} setup and hold tables behind {args.driver} at "
+          f"{', '.join(f'{slew:g}' for slew in slews)} ps on its input, with {smallest_index} or more points, "
           f"and {len(outputs)} clock to output tables set, {len(kept)} values kept")
 
 
@@ -230,6 +325,10 @@ def main():
     setter = commands.add_parser("patch", help="write the model with the measured values")
     setter.add_argument("--corner", choices=sorted(CORNERS), required=True)
     setter.add_argument("--early", action="store_true", help="the early model, from the earliest paths")
+    setter.add_argument("--driver", required=True, help="the cell that drove every data input")
+    setter.add_argument("--driver-libs", nargs="+", required=True, help="cell libraries, one of which holds it")
+    setter.add_argument("--derate-early", type=float, required=True)
+    setter.add_argument("--derate-late", type=float, required=True)
     setter.add_argument("model")
     setter.add_argument("checks")
     setter.add_argument("tables")
