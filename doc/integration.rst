@@ -358,7 +358,7 @@ The shift mode has the same worst paths and figures.
 Flat timing with several copies can read hold inside a block 4 to 6 ps worse than the block alone, so the ECO keeps 6 ps of hold on the extracted database.
 Where no new cell is needed, it does so by moving the register that launches a path below 6 ps to a slower flavour of the same layout.
 In this run three scan hops inside engine 6 (+3.5 to +4.8 ps) had their launching flops moved from LVT to RVT, which took hold at FF from +3.5 to +6.6 ps.
-Sign-off judges no flat timing across copies, so the chip's own flat run with all 16 copies (each copy's SPEF read with read_spef -path) is the check.
+Sign-off judges no flat timing across copies. Our flat run of two copies read 7.53 ps of hold at FF inside copy A, as for the block alone (see `Two copies at the top`_), but the chip's own flat run with all 16 copies (each copy's SPEF read with read_spef -path) is the check.
 
 Ring
 ----

@@ -9,9 +9,9 @@ The block is ASAP7, flat, hardened once and placed 16 times in the switch, with 
 ![Routed ENGINES = 7 slice, signed off: 14 SRAMs in rows along the south and north edges, logic between them, routing on M2 to M7](runs/routed_engines7.png)
 
 The block is signed off: one `make signoff SIGNOFF_FLAGS=--record` from a clean checkout (empty build/) at 46376e8, the tenth run, gave SIGNOFF PASS in both modes at SS, TT and FF (30 checks passed, rebuilt and faults included), and every own check passed in the same make, in 3 h 27 min (runs/closure_clean.rst).
-runs/signoff.csv is that run's record, and its views are byte for byte those in views/.
-Release 1.1 is commit ac9b7a0: at that commit `signoff run signoff/acl_slice.toml --release` passed on the tenth run's database with nothing open (31 checks passed), its record check holding the run to runs/signoff.csv. After ac9b7a0 only this README and runs/ changed.
-Release 1.0 (commit bb6ad9d) came from the same stages up to routing, with hold at FF at +3.5 ps. The tenth run differs from it only in the ECO's script and hold margin, which now keep 6 ps of hold by threshold voltage (+6.6 ps at FF on an input port, +7.5 ps between registers).
+runs/signoff.csv is that run's record.
+Release 1.1 is commit ac9b7a0, signed off on the tenth run's database with `signoff run signoff/acl_slice.toml --release`.
+Since then the hand-off has early timing models, input setup and hold for the driver that the port budgets require, a two-copy timing check, one power table and a test of the ECO's undo branch (runs/handoff_1_2.rst), all on the tenth run's database, whose stages are unchanged.
 
 ## Targets and results
 
@@ -55,14 +55,18 @@ Closed:
 - The row-engine mutant, planted as a fault that the idle SRAM check catches (signoff/acl_slice.toml, FAULTS).
 - The IR bar: the block is the design's only level and takes the whole 3% at 1.25 times the virus power (doc/integration.rst).
 - Hand-off: views and their check against the flat block, IR maps at 1.25 times the load, the power table and the virus activity (make views, check-views, ir-report, power-report, virus-activity), all from the signed-off database. The views in views/ are held to the ones that make views builds by sign-off's rebuilt check.
+- Early timing models (acl_slice_slow_early.lib, acl_slice_fast_early.lib) beside the late ones, read with read_liberty -min, held to the flat block's earliest paths within 0.37 ps at SS and 0.17 ps at FF (make check-views, runs/handoff_1_2.rst).
+- Input setup and hold in the models as tables for a BUFx2_ASAP7_75t_R at the pin, the driver that the port budgets require, referred to the pin's lumped port wire.
+- Flat timing across copies: a top of two copies with a chip buffer on the ring hop agrees with the models at every port within 1.5 ps at SS and 1.0 ps at FF (make check-two-copy).
+- One power table at TT for the virus, the sustained workload and idle (doc/integration.rst, Supply and IR drop). Our virus figure, 140.97 mW, now agrees with sign-off's power check, after the SRAM read-data pins, which OpenSTA's activity pass left without activity, were given theirs.
+- The ECO's undo of its hold margin swaps, run on a copy of the routed database with a forced setup loss: the written database equals the read one with its logged slew swaps (make check-eco-undo-fault).
 
 Open:
-- The Liberty models hold only the late clock-to-output, so hold at a receiver of the slice's outputs is optimistic at the chip level (doc/integration.rst, Hand-off views).
-- The power figures of our own scripts miss the activity of the SRAM rd_out pins and of the read-data registers' D pins, which OpenSTA's VCD reader leaves out while reporting every pin annotated; sign-off's power check counts them.
+- The ring hop wired straight from one copy's ring_out_* to the next copy's ring_in_* breaks the port budgets (29.7 fF on ring_out_* against 10 fF, and a 350.6 ps edge at SS in the next copy against 320 ps), and there the models read hold up to 24.7 ps optimistic (make check-two-copy-direct, signoff/pending). The integration notes require a chip buffer at each hop, which the two-copy check passes with.
+- The models' input tables hold for a BUFx2_ASAP7_75t_R at the pin. With BUFx4_ASAP7_75t_R chip buffers on the hop they read setup up to 17.8 ps optimistic at SS, in a trial outside make.
 - Port-register skew meets the review's 5% window (39.4 ps at SS against 50 ps) but not our own aim of 30 ps.
 - Detailed routing spends a third of its time (33 and 38 minutes in the ninth and tenth runs) in one guides-tiles iteration that runs almost on one thread.
-- The ECO undoes its hold margin swaps if setup fails, hold gets worse or a sign-off miss appears. That branch has not been exercised on any database.
-- signoff/pending is empty.
+- Only the setup trigger of the ECO's undo branch has run, and after an undo the block keeps only the hold that routing left.
 
 ## Use
 
@@ -71,14 +75,15 @@ The sign-off command `signoff` (version 1.6d) is the project's sign-off and is n
 | command | what it does |
 |---|---|
 | `make test` | the test command that CI runs: model self-test, bench, coverage and mutants, synthesis through placement, the early sign-off run and the own checks on the placed database |
-| `make signoff` | every stage to GDS, then `signoff run signoff/acl_slice.toml` in both modes, the own checks on the routed database, the timing and skew reports one corner a session, the hand-off views with their check, the power table and the IR report; only SIGNOFF PASS signs the block off |
+| `make signoff` | every stage to GDS, then `signoff run signoff/acl_slice.toml` in both modes, the own checks on the routed database, the timing and skew reports one corner a session, the hand-off views with their check, the two-copy timing, the power table and the IR report; only SIGNOFF PASS signs the block off |
 | `make bench` | `signoff run signoff/acl_slice.toml --only lock,design,bench` |
 | `make synth`, `make floorplan`, `make place` | the flow stages; a stage runs again only when the content of its inputs changes |
 | `make cts`, `make route`, `make eco`, `make finish` | the clock trees and repair, routing, the ECO on the routed database, and the final stage with GDS (settings in flow/layout.mk) |
-| `make views`, `make check-views` | the hand-off views (timing models of each corner in a session of their own, abstract, netlist, parasitics, constraints of each mode and corner, GDS), and their check against the flat routed block |
+| `make views`, `make check-views` | the hand-off views (late and early timing models of each corner in a session of their own, abstract, netlist, parasitics, constraints of each mode and corner, GDS), and their check against the flat routed block |
+| `make check-two-copy`, `make check-two-copy-direct` | a top of two copies timed at SS and FF flat and with the timing models, compared port by port, with a chip buffer on the ring hop and with the hop wired straight |
 | `make ir-report`, `make power-report`, `make virus-activity` | drop maps and hot spots at 1.25 times the virus load from the sign-off run, the power table at TT, and the virus window's VCD and SAIF for the chip's own IR tools |
 | `make checks` | the project's own checks: floorplan and scan rules, scan shift, four-state X, gated flops, SLVT share, idle power; `CHECK_STAGE=6_final` runs them on the routed database |
-| `make check-faults` | each own check on its bad input, where it must fail |
+| `make check-faults` | each own check on its bad input, where it must fail, and the ECO's undo of its hold margin swaps on a copy of the routed database |
 | `make corner-timing STAGE=...`, `make check-port-skew STAGE=...` | setup and hold, and port-register skew, one corner a session |
 | `make density-report STAGE=...` | cell density in 5 um bins, to judge a placement by |
 | `make routed-image` | the routed layout picture of the final database (runs/routed_engines7.png) |
@@ -102,4 +107,4 @@ build/ holds every result and can be removed at any time.
 | signoff/ | the sign-off configuration, the locked limits and the pending list |
 | doc/ | interface, plan, review and integration notes |
 | runs/ | the runs table, run records and pictures |
-| views/ | the abstract and the timing models handed to chip integration, generated by make views |
+| views/ | the abstract and the late and early timing models handed to chip integration, generated by make views |
