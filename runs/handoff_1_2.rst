@@ -148,7 +148,51 @@ Sign-off's power check gives 140.954 mW on the same window, and its standard cel
 The remaining 0.015 mW is the SRAMs, which sign-off counts at their Liberty power plus 3.18 mW (5.999 mW for a read) and our table at the specification's 6 mW.
 
 The idle ratio on the final database moved from 7.76% to 7.74%, because the workload's standard cells now include the read-data registers' D pins (18.72 to 18.80 mW).
-The one table, with the sustained workload and idle beside the virus, is in doc/integration.rst (Supply and IR drop), and it replaces the table of signoff_engines7.rst.
+The one table follows, from make power-report in the release make signoff below (doc/integration.rst, Supply and IR drop, gives it in full).
+It replaces the tables of signoff_engines7.rst and of the integration notes before this release, which counted the SRAMs differently.
+
+.. list-table:: Power of one copy at TT, SRAMs at the specification's 6 mW a read and 0.4 mW deselected (estimates)
+   :header-rows: 1
+
+   * - mW
+     - virus
+     - sustained workload
+     - idle
+   * - standard cells, internal
+     - 19.43
+     - 8.42
+     - 0.28
+   * - standard cells, switching
+     - 24.33
+     - 3.76
+     - 0.00
+   * - standard cells, leakage
+     - 0.065
+     - 0.071
+     - 0.079
+   * - clock tree
+     - 7.29
+     - 6.55
+     - 1.09
+   * - standard cells in all
+     - 51.12
+     - 18.80
+     - 1.45
+   * - SRAM read-data nets, switching
+     - 5.85
+     - 0.38
+     - 0.00
+   * - SRAMs (estimate)
+     - 84.00
+     - 73.84
+     - 5.60
+   * - total
+     - 140.97
+     - 93.01
+     - 7.05
+
+That is 1,676 mW/mm2 and 141.0 pJ a lookup under the virus, and 1,106 mW/mm2 and 93.0 pJ a lookup under the sustained workload.
+Idle standard cells are 7.74% of the workload's (at most 15%), and 96.65% of flops are gated (at least 95%).
 
 The ECO's undo of its hold margin swaps
 ---------------------------------------
@@ -200,4 +244,45 @@ After an undo the ECO logs a warning and goes on, so the block then keeps only t
 Release run
 -----------
 
-RESULTS_RELEASE
+``/usr/bin/time -v make signoff`` ran at e350480, the release commit, in a new checkout whose build folder held the tenth run's databases.
+The inputs of every stage, from synthesis to the final stage, have the same content at e350480 as at 46376e8, so make took all seven stages as they stood and rebuilt none.
+It wrote the views, ran the sign-off command, the own checks, the view check, the two-copy check, the power table and the IR report, and ended with exit status 0 after 24 min 48 s (9.7 GB at the peak)::
+
+    PASS  rebuilt      5 of 5 items passed, 0 s
+    PASS  faults       1 of 1 items passed, 452 s
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS acl_slice: 31 passed; not applicable: frozen, antenna, levels
+    GATING CHECK PASS: 96.65% of flops behind clock gates (at least 95%)
+    VT CHECK PASS: SLVT 5.79% of standard cells (at most 35%)
+    IDLE POWER CHECK PASS: idle standard-cell power 7.74% of the workload's (at most 15%)
+    VIEWS CHECK PASS: liberty abstract constraints at slow fast
+    TWO COPY CHECK PASS: flat and model agree at every port at slow fast
+    IR REPORT PASS: VDD 12.62 mV, VSS 11.78 mV at 1.25 times the virus load (at most 21 mV)
+
+The floorplan, scan shift, X, port skew and one-corner timing checks passed as well.
+Every main figure is the tenth run's: setup +141.0 ps at SS, hold +6.6 ps at FF, 140.95 mW, 10.1 mV of drop, so runs/signoff.csv was not renewed and the record check held the run to it.
+The views that make wrote equal views/ byte for byte, and the rebuilt check now holds five of them, the two early models included.
+
+Then ``signoff run signoff/acl_slice.toml --release -j 8`` on the same database, at the same commit, took 19 min 36 s::
+
+    PASS  rebuilt      5 of 5 items passed, 0 s
+    PASS  faults       1 of 1 items passed, 454 s
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS acl_slice: 31 passed; not applicable: frozen, antenna, levels
+
+Beside it, ``make -k check-faults check-two-copy-direct NO_REBUILD=1`` ran every fault case of our own checks, and each failed as it must, the ECO's undo included (14 min 25 s).
+check-two-copy-direct failed as listed in signoff/pending::
+
+    TWO COPY CHECK slow: worst difference -21.02 ps at u_slice_b/ring_in_data[25]
+    TWO COPY CHECK fast: worst difference +24.70 ps at u_slice_b/ring_in_data[25]
+    TWO COPY CHECK FAIL: 8 problems at slow fast
+
+After e350480 only README.md and runs/ changed.
+
+Open from this work:
+
+- The ring hop wired straight, outside the port budgets, reads hold up to 24.7 ps optimistic in the models (signoff/pending). Input buffers next to the ring_in_* pins in a later layout would shorten the port wires that cause it.
+- The input tables hold for a BUFx2_ASAP7_75t_R at the pin, and a BUFx4_ASAP7_75t_R read setup up to 17.8 ps optimistic in a trial outside make.
+- The tables take the constraints' 0.95 and 1.05 derates for the chip buffer, and are exact only for a chip that derates it alike.
+- ring_in_data[0] to ring_in_data[4] differ by 1.0 to 1.5 ps at SS in the two-copy check, within the limit, and the residue was not traced.
+- Only the setup trigger of the ECO's undo ran.

@@ -247,3 +247,23 @@ Slacks are setup at SS in ps (ideal clocks before the tree), hold is the worst o
      - 0 router violations, DRC pass
      - 55%
      - closure_clean.rst
+   * - make signoff at the release commit of release 1.2, on the tenth run's database with every stage taken as it stood
+     - e350480
+     - sign-off, both modes: PASS (31 passed, rebuilt 5 of 5, faults and record included), every own check passing, view check, two-copy check and power table included, 25 min
+     - +141.0
+     - 0
+     - +6.6 at FF
+     - 0
+     - 0 router violations, DRC pass
+     - 55%
+     - handoff_1_2.rst
+   * - release run, signoff --release on the tenth run's database
+     - e350480
+     - sign-off, both modes: PASS (31 passed, rebuilt and record included)
+     - +141.0
+     - 0
+     - +6.6 at FF
+     - 0
+     - 0 router violations, DRC pass
+     - 55%
+     - handoff_1_2.rst

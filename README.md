@@ -10,8 +10,9 @@ The block is ASAP7, flat, hardened once and placed 16 times in the switch, with 
 
 The block is signed off: one `make signoff SIGNOFF_FLAGS=--record` from a clean checkout (empty build/) at 46376e8, the tenth run, gave SIGNOFF PASS in both modes at SS, TT and FF (30 checks passed, rebuilt and faults included), and every own check passed in the same make, in 3 h 27 min (runs/closure_clean.rst).
 runs/signoff.csv is that run's record.
-Release 1.1 is commit ac9b7a0, signed off on the tenth run's database with `signoff run signoff/acl_slice.toml --release`.
-Since then the hand-off has early timing models, input setup and hold for the driver that the port budgets require, a two-copy timing check, one power table and a test of the ECO's undo branch (runs/handoff_1_2.rst), all on the tenth run's database, whose stages are unchanged.
+Release 1.2 is commit e350480. It adds early timing models, input setup and hold for the driver that the port budgets require, a two-copy timing check, one power table and a test of the ECO's undo branch (runs/handoff_1_2.rst), all on the tenth run's database, whose stages are unchanged.
+At e350480 `make signoff` took every stage as it stood and gave SIGNOFF PASS (31 passed, rebuilt 5 of 5 and record included) with every own check passing, and `signoff run signoff/acl_slice.toml --release` then passed (31 passed), with no sign-off check open. signoff/pending holds one row of our own, the ring hop wired straight (see Open). After e350480 only this README and runs/ changed.
+Release 1.1 is commit ac9b7a0, on the same database.
 
 ## Targets and results
 
@@ -30,7 +31,7 @@ Power and IR are estimates, because the SRAM model is typical only and its power
 | routing | no violation | 0 router violations, no open or short; 914 mm of wire |
 | DRC, LVS | no marker beyond a stock block's, every pin on its net | pass, pass |
 | static IR drop at the virus power | at most 2.4% (3% at 1.25 times) | 1.44% (10.1 mV) VDD, 1.35% (9.43 mV) VSS at 141.0 mW |
-| idle standard-cell power | at most 15% of the sustained workload | 7.76% |
+| idle standard-cell power | at most 15% of the sustained workload | 7.74% (make signoff at e350480, same database; 7.76% in the tenth run, before the SRAM read-data pins took their activity) |
 | flops behind clock gates | at least 95% | 96.65% |
 | SLVT share of cells | at most 35% | 5.79% |
 | cells | ceiling 61,000 | 27,862 after synthesis, 44,374 placed in all |
@@ -38,6 +39,27 @@ Power and IR are estimates, because the SRAM model is typical only and its power
 | bench coverage | 90% of lines and branches | 100% of lines, 100% of branches |
 | mutants | 85% of 30, 70% of 20 in control | 100.0%, 100% |
 | IR drop at 1.25 times the virus power | at most 3% (21 mV) | 12.62 mV (1.80%) VDD, 11.78 mV (1.68%) VSS, scaled from the same run (make ir-report) |
+
+### Power
+
+One table at TT (0.7 V, 25 C) from `make power-report` in the release make signoff at e350480 on the tenth run's database (doc/integration.rst, Supply and IR drop).
+The SRAMs are counted as the specification counts them, 6 mW for a cycle with a read and 0.4 mW for a deselected cycle, so they and the totals are estimates.
+
+| per copy | virus | sustained workload | idle |
+|---|---|---|---|
+| standard cells, internal | 19.43 mW | 8.42 mW | 0.28 mW |
+| standard cells, switching | 24.33 mW | 3.76 mW | 0.00 mW |
+| standard cells, leakage | 0.065 mW | 0.071 mW | 0.079 mW |
+| clock tree | 7.29 mW | 6.55 mW | 1.09 mW |
+| standard cells in all | 51.12 mW | 18.80 mW | 1.45 mW |
+| SRAM read-data nets, switching | 5.85 mW | 0.38 mW | 0.00 mW |
+| SRAMs (estimate) | 84.00 mW | 73.84 mW | 5.60 mW |
+| total | 140.97 mW | 93.01 mW | 7.05 mW |
+| power density | 1,676 mW/mm2 | 1,106 mW/mm2 | 84 mW/mm2 |
+| energy per lookup | 141.0 pJ | 93.0 pJ | |
+
+Idle standard cells are 7.74% of the workload's (at most 15%), and 96.65% of flops sit behind clock gates (at least 95%).
+Sign-off's power check reads 141.0 mW on the virus window.
 
 ## Status
 
