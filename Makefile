@@ -37,7 +37,7 @@ function:
 # earlier stage, has changed.
 SYNTH_INPUTS := $(RTL) flow/config.mk flow/scripts/synth.tcl $(SDC)
 FLOORPLAN_INPUTS := $(addprefix flow/scripts/,outline.tcl scan_swap.tcl floorplan.tcl pins.tcl tapcell.tcl pdn.tcl mesh_rc.tcl)
-PLACE_INPUTS := flow/scripts/scan_stitch.tcl
+PLACE_INPUTS := $(addprefix flow/scripts/,post_global_place.tcl scan_stitch.tcl port_buffers.tcl)
 
 $(STAMPS)/%.inputs: FORCE
 	@scripts/stamp.sh $@ $($(shell echo $* | tr a-z A-Z)_INPUTS)
@@ -57,7 +57,7 @@ $(STAMPS)/place.done: $(STAMPS)/floorplan.done $(STAMPS)/place.inputs
 # The stages from the clock tree on also read flow/layout.mk, so that their
 # settings can change without a new synthesis.
 LAYOUT := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/layout.mk ENGINES=$(ENGINES)
-CTS_INPUTS := flow/layout.mk $(addprefix flow/scripts/,clock_tree.tcl post_cts.tcl sram_hold_buffers.tcl)
+CTS_INPUTS := flow/layout.mk $(addprefix flow/scripts/,clock_tree.tcl post_cts.tcl scan_reorder.tcl sram_hold_buffers.tcl)
 ROUTE_INPUTS := $(addprefix flow/scripts/,pre_global_route.tcl post_global_route.tcl grt_hold.tcl clock_sink_buffers.tcl dpl_window.tcl)
 ECO_INPUTS := $(addprefix flow/scripts/,eco_extract.tcl eco.tcl clock_sink_buffers.tcl dpl_window.tcl)
 FINISH_INPUTS := flow/scripts/mesh_rc.tcl
@@ -128,6 +128,42 @@ corner-timing:
 density-report:
 	ODB=$(RESULTS)/$(STAGE).odb openroad -exit -no_init -no_splash -threads 1 flow/scripts/density_report.tcl
 
+# HOLD BUFFERS
+# Hold buffers of a stage's database by class of the endpoint they serve, and
+# the scan hops that cross clock branches and leaves (STAGE=4_cts, 5_1_grt,
+# 6_final...). The report must stop on the floorplan, which has no chain yet.
+.PHONY: hold-buffers hold-buffers-fault gap-report gap-report-fault
+hold-buffers:
+	ODB=$(RESULTS)/$(STAGE).odb OUT=build/hold/$(STAGE) openroad -exit -no_init -no_splash -threads 1 scripts/hold_buffers.tcl
+
+hold-buffers-fault: $(if $(NO_REBUILD),,floorplan)
+	mkdir -p build/hold
+	! ODB=$(RESULTS)/2_floorplan.odb OUT=build/hold/fault openroad -exit -no_init -no_splash -threads 1 \
+	  scripts/hold_buffers.tcl > build/hold/fault.log 2>&1
+	grep -q "No scan hop found" build/hold/fault.log
+
+# HOLD GAP
+# Hold slack at FF of every endpoint under 100 ps, from the global-route
+# estimate after its hold repair and from the extraction of the routed
+# database before the ECO, which has the same netlist, set side by side by
+# endpoint class (flow/scripts/parasitics_gap.tcl). The report must stop on a
+# listing with a line cut short.
+GAP := build/gap
+gap-report: $(if $(NO_REBUILD),,route)
+	mkdir -p $(GAP)
+	STAGE=5_1_grt GAP_OUT=$(CURDIR)/$(GAP)/estimate \
+	  $(LAYOUT) run RUN_SCRIPT=$(CURDIR)/flow/scripts/parasitics_gap.tcl CORNERS=fast NUM_CORES=2 RUN_LOG_NAME_STEM=gap_estimate
+	STAGE=5_route_routed STAGE_SDC=5_route.sdc PARASITICS_SPEF=$(CURDIR)/$(RESULTS)/5_route_routed.spef \
+	  GAP_OUT=$(CURDIR)/$(GAP)/extracted \
+	  $(LAYOUT) run RUN_SCRIPT=$(CURDIR)/flow/scripts/parasitics_gap.tcl CORNERS=fast NUM_CORES=2 RUN_LOG_NAME_STEM=gap_extracted
+	python3 scripts/gap_report.py --estimate $(GAP)/estimate --extracted $(GAP)/extracted --out $(GAP)/gap.tsv
+
+gap-report-fault:
+	mkdir -p $(GAP)
+	! python3 scripts/gap_report.py --estimate tests/cases/gap_cut --extracted tests/cases/gap_cut \
+	  --out $(GAP)/fault.tsv > $(GAP)/fault.log
+	grep -q "^GAP REPORT FAIL: .*line 9 not understood" $(GAP)/fault.log
+
 # CHECKS ON THE CLOCK TREE
 # Port-register skew and insertion delay, at each corner in a session of its own.
 WINDOW_PS ?= 30
@@ -173,13 +209,14 @@ check-floorplan-fault: $(PLACED)
 	! ODB=build/checks/floorplan_fault.odb ENGINES=$(ENGINES) FLOW_CONFIG=flow/config.mk \
 	  openroad -exit -no_init -no_splash scripts/check_floorplan.tcl > build/checks/floorplan_fault.log
 	grep -q "^FAIL pins/key_valid" build/checks/floorplan_fault.log
+	grep -q "^FAIL pins/buffer_key_valid: buffer .* um from the pin" build/checks/floorplan_fault.log
 
 # OWN CHECKS
 # Each check also has a bad input on which it must fail. The checks on a
 # database read the placed one unless CHECK_STAGE=6_final names the routed one.
 checks: check-floorplan check-scan check-xprop check-gating check-vt check-idle-power
 
-check-faults: check-floorplan-fault check-scan-fault check-xprop-fault check-gating-fault check-vt-fault check-idle-power-fault check-idle-sram-fault check-idle-power-vcd-fault ir-report-fault check-eco-undo-fault
+check-faults: hold-buffers-fault gap-report-fault check-floorplan-fault check-scan-fault check-xprop-fault check-gating-fault check-vt-fault check-idle-power-fault check-idle-sram-fault check-idle-power-vcd-fault ir-report-fault check-eco-undo-fault
 
 check-scan: $(CHECK_DEP)
 	scripts/scan_shift_sim.sh $(CHECK_DB) build/checks/scan_$(CHECK_STAGE)

@@ -1,7 +1,7 @@
 # Hold slack of every endpoint and the wire capacitance of every net at one
 # corner, from the flow's global-route estimate (a globally routed stage) or
 # from an extraction read as SPEF (PARASITICS_SPEF), so that scripts/gap_report.py
-# can set the two side by side. The netlist of both stages must be the same:
+# can set the two side by side by endpoint class. The netlist of both stages must be the same:
 # 5_1_grt against 5_route_routed, which detailed routing only wires.
 source $::env(SCRIPTS_DIR)/load.tcl
 # The routed database keeps routing's constraints (5_route.sdc).
@@ -52,6 +52,83 @@ foreach net [get_nets -hierarchical *] {
 }
 close $handle
 puts "GAP written: $out.endpoints.txt $out.nets.tsv ($source)"
+
+# ENDPOINT CLASSES
+# A scan input is classed by its launching flop, found through buffers: on the
+# same leaf net, in the same clock branch (nearest clock gate), or across.
+proc gap_driver { net } {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc gap_branch { inst } {
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL" && ![llength [$net getBTerms]]} {
+    set driver [gap_driver $net]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set cell [$driver getInst]
+    if {[string match ICG* [[$cell getMaster] getName]]} {
+      return [$cell getName]
+    }
+    set net [[$cell findITerm A] getNet]
+  }
+  return free
+}
+
+set handle [open $out.classes.tsv w]
+puts $handle "endpoint\tclass"
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master eq "fakeram7_256x256"} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        puts $handle "[$inst getName]/[[$iterm getMTerm] getName]\tsram"
+      }
+    }
+    continue
+  }
+  if {![[$inst getMaster] isSequential] && ![string match ICG* $master]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {[$iterm isInputSignal] && $pin ni {CLK SI}} {
+      puts $handle "[$inst getName]/$pin\tregister"
+    }
+  }
+  if {![string match SDFH* $master]} {
+    continue
+  }
+  set class scan_across_branches
+  set net [[$inst findITerm SI] getNet]
+  while {$net ne "NULL"} {
+    set driver [gap_driver $net]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set source [$driver getInst]
+    if {[regexp {^(BUF|HB)} [[$source getMaster] getName]]} {
+      set net [[$source findITerm A] getNet]
+      continue
+    }
+    if {[string match SDFH* [[$source getMaster] getName]]} {
+      if {[[$source findITerm CLK] getNet] eq [[$inst findITerm CLK] getNet]} {
+        set class scan_leaf
+      } elseif {[gap_branch $source] eq [gap_branch $inst]} {
+        set class scan_branch
+      }
+    }
+    break
+  }
+  puts $handle "[$inst getName]/SI\t$class"
+}
+close $handle
 
 # PATHS
 # The full hold path, clocks expanded, to each endpoint named in GAP_PATHS.
