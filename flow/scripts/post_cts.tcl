@@ -37,6 +37,8 @@ dict for {sram_name gate_name} $::sram_clock_gates {
 global_connect
 utl::info FLW 957 "SRAM clock buffers added: [dict size $::sram_clock_gates]"
 
+source [file join [file dirname [info script]] scan_reorder.tcl]
+
 # CONSTRAINTS WITH THE TREE
 # The port budgets of the constraints count from the mean clock arrival at
 # the registers, which is only known now.

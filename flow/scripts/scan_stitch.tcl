@@ -183,91 +183,121 @@ foreach inst $flops {
   }
 }
 
-proc band_of { bands inst } {
-  for {set band 0} {$band < [llength $bands]} {incr band} {
-    if {[lsearch -exact -index 0 [lindex $bands $band] $inst] >= 0} {
-      return $band
-    }
+proc centroid { points } {
+  set x 0.0
+  set y 0.0
+  foreach point $points {
+    set x [expr {$x + [lindex $point 1]}]
+    set y [expr {$y + [lindex $point 2]}]
   }
-  utl::error FLW 935 "[$inst getName] is in no band."
+  set count [llength $points]
+  return [list [expr {round($x / $count)}] [expr {round($y / $count)}]]
 }
 
-# CHAINS BY PLACEMENT
-# A domain is cut into vertical bands of equal flop count, one band a chain.
-# A second stage that falls into another band than its first stage trades
-# places with the nearest unpaired flop of the first stage's band. Each band
-# is walked as a serpentine without its second stages, and each of these is
-# then put right after its first stage.
-set chains [dict create]
-set chain_domain [dict create]
-dict for {port chain_ids} $domain_chains {
-  set points [lsort -integer -index 1 [dict get $members $port]]
-  set count [llength $points]
-  set chain_count [llength $chain_ids]
-  if {$count < $chain_count} {
-    utl::error FLW 934 "$port has $count scan flops for $chain_count chains."
-  }
-  set bands {}
-  set first 0
-  for {set band 0} {$band < $chain_count} {incr band} {
-    set last [expr {($band + 1) * $count / $chain_count - 1}]
-    lappend bands [lrange $points $first $last]
-    set first [expr {$last + 1}]
-  }
-
-  dict for {stage next} $next_stage {
-    if {[lsearch -exact -index 0 $points $stage] < 0} {
-      continue
-    }
-    set stage_band [band_of $bands $stage]
-    set next_band [band_of $bands $next]
-    if {$stage_band == $next_band} {
-      continue
-    }
-    set next_points [lindex $bands $next_band]
-    set next_index [lsearch -exact -index 0 $next_points $next]
-    set next_point [lindex $next_points $next_index]
-    lassign $next_point - next_x next_y
-    set stage_points [lindex $bands $stage_band]
-    set nearest -1
-    set best 0
-    for {set index 0} {$index < [llength $stage_points]} {incr index} {
-      lassign [lindex $stage_points $index] inst x y
-      if {[dict exists $paired $inst]} {
-        continue
-      }
-      set distance [expr {abs($x - $next_x) + abs($y - $next_y)}]
-      if {$nearest < 0 || $distance < $best} {
+# Orders points by always stepping to the nearest one not yet visited,
+# starting from the one nearest to (x, y).
+proc nearest_walk { points x y } {
+  set order {}
+  while {[llength $points]} {
+    set nearest 0
+    set best -1
+    for {set index 0} {$index < [llength $points]} {incr index} {
+      lassign [lindex $points $index] - px py
+      set distance [expr {abs($px - $x) + abs($py - $y)}]
+      if {$best < 0 || $distance < $best} {
         set nearest $index
         set best $distance
       }
     }
-    set traded [lindex $stage_points $nearest]
-    lset bands $stage_band [lreplace $stage_points $nearest $nearest $next_point]
-    lset bands $next_band [lreplace $next_points $next_index $next_index $traded]
+    lassign [lindex $points $nearest] inst x y
+    lappend order $inst
+    set points [lreplace $points $nearest $nearest]
+  }
+  return $order
+}
+
+# CHAINS BY CLOCK BRANCH
+# A branch is the clock gate nearest to a flop's clock pin, or the free tree
+# of its clock. Skew between branches is what hold repair has to buffer on a
+# chain, so a chain takes whole branches wherever it can. The branches of a
+# domain are taken in the order of their centroids from west to east and
+# dealt to its chains in equal counts, and a branch that straddles two chains
+# is split by x. A chain visits its parts of branches along a serpentine of
+# their centroids, so that both ends lie at its south, near the scan pins, and
+# walks each part by nearest neighbour. A synchronizer's second stage always
+# follows its first stage and counts with it.
+set chains [dict create]
+set chain_domain [dict create]
+set segment_counts {}
+dict for {port chain_ids} $domain_chains {
+  set count [llength [dict get $members $port]]
+  set chain_count [llength $chain_ids]
+  if {$count < $chain_count} {
+    utl::error FLW 934 "$port has $count scan flops for $chain_count chains."
   }
 
-  for {set band 0} {$band < $chain_count} {incr band} {
-    set walked {}
-    foreach point [lindex $bands $band] {
-      if {![dict exists $paired [lindex $point 0]] || [dict exists $next_stage [lindex $point 0]]} {
-        lappend walked $point
+  set branches [dict create]
+  foreach point [dict get $members $port] {
+    set inst [lindex $point 0]
+    if {[dict exists $paired $inst] && ![dict exists $next_stage $inst]} {
+      continue
+    }
+    set gate [dict get $clock_gate $inst]
+    dict lappend branches [expr {$gate eq "" ? "free $port" : $gate}] $point
+  }
+  set by_x {}
+  dict for {gate points} $branches {
+    lappend by_x [list $gate [lindex [centroid $points] 0] [lsort -real -index 1 $points]]
+  }
+
+  set chain 0
+  set taken 0
+  set parts [dict create]
+  foreach branch [lsort -real -index 1 $by_x] {
+    lassign $branch gate - points
+    set part {}
+    foreach point $points {
+      set weight [expr {[dict exists $next_stage [lindex $point 0]] ? 2 : 1}]
+      set quota [expr {($chain + 1) * $count / $chain_count}]
+      if {$taken + $weight > $quota && $chain < $chain_count - 1 && $taken > $chain * $count / $chain_count} {
+        if {[llength $part]} {
+          dict lappend parts $chain [list $gate {*}[centroid $part] $part]
+        }
+        set part {}
+        incr chain
       }
+      lappend part $point
+      incr taken $weight
+    }
+    dict lappend parts $chain [list $gate {*}[centroid $part] $part]
+  }
+
+  for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set chain_parts [dict get $parts $chain]
+    set centroids {}
+    for {set index 0} {$index < [llength $chain_parts]} {incr index} {
+      lassign [lindex $chain_parts $index] - x y
+      lappend centroids [list $index $x $y]
     }
     set order {}
-    foreach inst [serpentine $walked] {
-      lappend order $inst
-      if {[dict exists $next_stage $inst]} {
-        lappend order [dict get $next_stage $inst]
+    set x [lindex $centroids 0 1]
+    set y 0
+    foreach index [serpentine $centroids] {
+      set points [lindex $chain_parts $index 3]
+      foreach inst [nearest_walk $points $x $y] {
+        lappend order $inst
+        if {[dict exists $next_stage $inst]} {
+          lappend order [dict get $next_stage $inst]
+        }
+        lassign [center $inst] x y
       }
     }
-    if {[llength $order] != [llength [lindex $bands $band]]} {
-      utl::error FLW 937 "Band $band of $port lost flops while pairing synchronizer stages."
-    }
-    dict set chains [lindex $chain_ids $band] $order
-    dict set chain_domain [lindex $chain_ids $band] $port
+    dict set chains [lindex $chain_ids $chain] $order
+    dict set chain_domain [lindex $chain_ids $chain] $port
+    lappend segment_counts [llength $chain_parts]
   }
 }
+utl::info FLW 942 "Chains by clock branch: [join $segment_counts { }] parts of branches"
 dict for {stage next} $next_stage {
   set followed 0
   dict for {chain order} $chains {
