@@ -62,9 +62,10 @@ export MAX_ROUTING_LAYER = M7
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/pins.tcl
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-# Chains are stitched by location after timing-driven global placement, so
-# repair and legalization also see the scan nets.
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
+# Chains are stitched by clock branch and location after timing-driven global
+# placement, and the input buffers then go to their pins, so repair and
+# legalization also see the scan nets and the buffers where they stay.
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/post_global_place.tcl
 # The standard cells fill about 13% of the area outside the macros. At the
 # platform's 0.60 the placer packed them into the middle of the central
 # channel, where bins after the tree and hold repair reached 95% and the first

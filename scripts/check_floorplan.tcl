@@ -188,6 +188,33 @@ set ring_in_x [[[$block findBTerm ring_in_valid] getBBox] xMin]
 set ring_out_x [[[$block findBTerm ring_out_valid] getBBox] xMin]
 result pins/ring_order [expr {$ring_in_x < $ring_out_x}] "ring_in at x [format %.1f [um $ring_in_x]] um, ring_out at x [format %.1f [um $ring_out_x]] um"
 
+# INPUT BUFFERS
+# Every input but the clocks drives one buffer within 10 um of its pin, so
+# that the chip sees a short port wire.
+set far 0
+set worst 0.0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in {core_clk ring_clk} || [$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set loads [expr {[$bterm getNet] eq "NULL" ? {} : [[$bterm getNet] getITerms]}]
+  set box [$bterm getBBox]
+  if {[llength $loads] != 1 || ![string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    result pins/buffer_[$bterm getName] 0 "[llength $loads] loads, wanted one buffer"
+    incr far
+    continue
+  }
+  set load [[lindex $loads 0] getInst]
+  set distance [um [expr {abs(([$box xMin] + [$box xMax]) / 2 - [[$load getBBox] xMin] - [[$load getBBox] getDX] / 2)
+    + abs(([$box yMin] + [$box yMax]) / 2 - [[$load getBBox] yMin] - [[$load getBBox] getDY] / 2)}]]
+  set worst [expr {max($worst, $distance)}]
+  if {$distance > 10.0} {
+    result pins/buffer_[$bterm getName] 0 [format "buffer [$load getName] %.1f um from the pin" $distance]
+    incr far
+  }
+}
+result pins/input_buffers [expr {$far == 0}] [format "%d inputs without a buffer within 10 um of the pin, farthest buffer %.1f um" $far $worst]
+
 # LAYERS
 set top_signal_layer 0
 foreach bterm [$block getBTerms] {
