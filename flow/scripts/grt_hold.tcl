@@ -1,12 +1,19 @@
-# HOLD AT THE EXTRACTION'S GAP
-# The extraction takes up to 25.6 ps off the hold slack that the global-route
-# estimate gives at FF (flow/scripts/parasitics_gap.tcl), so hold is repaired
-# once more with GRT_HOLD_MARGIN in hand, in a session of its own on the saved
-# global route: inside the global-route stage the same repair placed about 90
-# buffers a minute, here about 500. The same margin at the tree stopped the
-# repair with RSZ-0060, stuck on one scan input that the placement estimate
-# could not bring past 5.5 ps, so it applies only here, and a repair that runs
-# out of buffers leaves what it has done.
+# HOLD BY ENDPOINT CLASS
+# The extraction takes hold slack off the global-route estimate mostly through
+# the clock: the estimate puts register clocks 7 to 32 ps late at FF, by other
+# amounts on other branches. On release 1.2's database (make gap-report) the
+# gap reached 12.3 ps on scan hops inside one clock branch, 19.2 ps at the SRAM
+# inputs and 24.4 ps elsewhere. Hold is therefore repaired once more after
+# global routing, class by class from the largest margin down, each keeping
+# 0.6 ps over the largest gap of its class: GRT_HOLD_MARGIN in general,
+# GRT_HOLD_MARGIN_SRAM at the SRAM inputs and GRT_HOLD_MARGIN_BRANCH on scan
+# hops inside a branch. A class waits with its checks disabled until its own
+# repair. The repair runs in a session of its own on the saved global route:
+# inside the global-route stage it placed about 90 buffers a minute, here
+# about 500. The general margin at the tree stopped that repair with RSZ-0060,
+# stuck on one scan input that the placement estimate could not bring past
+# 5.5 ps, so it applies only here, and a repair that runs out of buffers
+# leaves what it has done.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_1_grt.odb 5_1_grt.sdc
 source [file join [file dirname [info script]] dpl_window.tcl]
@@ -16,10 +23,87 @@ set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 estimate_parasitics -global_routing
 
-global_route -start_incremental
-if {[catch {repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN) -max_buffer_percent 10 -verbose} message]} {
-  utl::warn FLW 985 "Hold repair at $::env(GRT_HOLD_MARGIN) ps stopped early: $message"
+proc clock_branch { inst } {
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL" && ![llength [$net getBTerms]]} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "NULL"} {
+      break
+    }
+    set cell [$driver getInst]
+    if {[string match ICG* [[$cell getMaster] getName]]} {
+      return [$cell getName]
+    }
+    set net [[$cell findITerm A] getNet]
+  }
+  return free
 }
+
+proc repair_hold_class { margin } {
+  if {[catch {repair_timing -hold -hold_margin $margin -max_buffer_percent 10 -verbose} message]} {
+    utl::warn FLW 985 "Hold repair at $margin ps stopped early: $message"
+  }
+}
+
+# Scan hops inside a branch
+set block [ord::get_db_block]
+set branch_hops {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm SI] getNet]
+  while {$net ne "NULL"} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "NULL"} {
+      break
+    }
+    set source [$driver getInst]
+    if {[regexp {^(BUF|HB)} [[$source getMaster] getName]]} {
+      set net [[$source findITerm A] getNet]
+      continue
+    }
+    if {[string match SDFH* [[$source getMaster] getName]] && [clock_branch $source] eq [clock_branch $inst]} {
+      lappend branch_hops [$inst getName]
+    }
+    break
+  }
+}
+set branch_cells [get_cells $branch_hops]
+
+# SRAM inputs
+set srams [get_cells -filter "ref_name == fakeram7_256x256" *]
+set sram_inputs {}
+foreach pin [get_pins -of_objects [lindex $srams 0] -filter "direction == input"] {
+  set name [get_property $pin lib_pin_name]
+  if {$name ne "clk"} {
+    lappend sram_inputs $name
+  }
+}
+utl::info FLW 988 "Hold classes: [llength $branch_hops] scan hops inside a branch, [llength $sram_inputs] inputs on each of [llength $srams] SRAMs"
+
+global_route -start_incremental
+set_disable_timing -from CLK -to SI $branch_cells
+foreach name $sram_inputs {
+  set_disable_timing -from clk -to $name $srams
+}
+repair_hold_class $::env(GRT_HOLD_MARGIN)
+foreach name $sram_inputs {
+  unset_disable_timing -from clk -to $name $srams
+}
+repair_hold_class $::env(GRT_HOLD_MARGIN_SRAM)
+unset_disable_timing -from CLK -to SI $branch_cells
+repair_hold_class $::env(GRT_HOLD_MARGIN_BRANCH)
 detailed_placement
 check_placement -verbose
 global_route -end_incremental
