@@ -347,7 +347,8 @@ views: $(FINISHED)
 	done
 
 # CHECK OF THE VIEWS
-# Each timing model against the flat routed block at its corner, with the
+# The capacitance of every input pin but the clock pins in all four models,
+# then each timing model against the flat routed block at its corner, with the
 # same parasitics and constraints, arc by arc at every port, and setup and
 # hold with a BUFx2_ASAP7_75t_R driving every data input on both sides, at
 # the transitions on its input that the tables were measured at and between
@@ -418,6 +419,22 @@ check-views-fault:
 	  $(VIEWS_CHECK_ARGS) > $(VIEWS_FAULT)/raw.log
 	grep -q "^FAIL obstruction .* on M4 covers a pin" $(VIEWS_FAULT)/raw.log
 	grep -q "^FAIL .*acl_slice_func_slow.sdc still needs the sign-off helper" $(VIEWS_FAULT)/raw.log
+
+# The pin capacitance check must fail on a copy of the four models in which
+# the fast early model gives ring_in_data[18] a long port wire.
+VIEWS_PIN_CAP_FAULT := build/checks/views_pin_cap_fault
+.PHONY: check-views-pin-cap-fault
+check-views-pin-cap-fault:
+	rm -rf $(VIEWS_PIN_CAP_FAULT)
+	mkdir -p $(VIEWS_PIN_CAP_FAULT)/views
+	cp $(foreach corner,$(VIEWS_CORNERS),$(VIEWS)/acl_slice_$(corner).lib $(VIEWS)/acl_slice_$(corner)_early.lib) \
+	  $(VIEWS_PIN_CAP_FAULT)/views/
+	sed -f tests/cases/views_pin_cap.sed $(VIEWS)/acl_slice_fast_early.lib > $(VIEWS_PIN_CAP_FAULT)/views/acl_slice_fast_early.lib
+	test "$$(diff $(VIEWS)/acl_slice_fast_early.lib $(VIEWS_PIN_CAP_FAULT)/views/acl_slice_fast_early.lib | grep -c '^>')" -eq 1
+	! python3 scripts/check_views.py --views $(VIEWS_PIN_CAP_FAULT)/views --out $(VIEWS_PIN_CAP_FAULT) \
+	  --parts pin_capacitance > $(VIEWS_PIN_CAP_FAULT)/check.log
+	grep "^FAIL pin capacitance ring_in_data\[18\]: 25.30 fF in the fast early model, over 5 fF in 1 of 4 models" \
+	  $(VIEWS_PIN_CAP_FAULT)/check.log
 
 # TWO COPIES AT THE TOP
 # Two copies with the ring hop from the first to the second and top registers

@@ -451,6 +451,118 @@ def check_liberty(args, corner, problems):
               f"flat {flat_value:8.2f}, model {model_value:8.2f}")
 
 
+# PIN CAPACITANCE
+# Every data and scan input drives one buffer at its pin, so a model pin above
+# this figure carries a port wire. The clock pins are reported alone.
+PIN_CAP_LIMIT_FF = 5.0
+CAPACITANCES = ("capacitance", "rise_capacitance", "fall_capacitance")
+CAPACITANCE_RANGES = ("capacitance_range", "rise_capacitance_range", "fall_capacitance_range")
+CAPACITANCE_UNITS_FF = {"ff": 1.0, "pf": 1000.0}
+
+
+def capacitance_unit(library):
+    for item in library[3]:
+        if item[0] == "complex" and item[1] == "capacitive_load_unit":
+            if len(item[2]) != 2 or item[2][1].lower() not in CAPACITANCE_UNITS_FF:
+                raise ValueError(f"capacitive_load_unit {', '.join(item[2])} is in neither fF nor pF")
+            return float(item[2][0]) * CAPACITANCE_UNITS_FF[item[2][1].lower()]
+    raise ValueError("no capacitive_load_unit")
+
+
+def largest_capacitance(body, unit):
+    """The largest of the capacitances that a pin or bus group states, in fF, or None."""
+    values = []
+    for item in body:
+        if item[0] == "attribute" and item[1] in CAPACITANCES:
+            values.append(float(item[2]))
+        elif item[0] == "complex" and item[1] in CAPACITANCE_RANGES:
+            values.extend(float(value) for value in item[2])
+    return max(values) * unit if values else None
+
+
+def pin_capacitances(library):
+    """Pins of the model's one cell: direction and largest capacitance in fF, None where Liberty gives none.
+    A bus member takes the bus's direction and capacitance unless it states its own."""
+    unit = capacitance_unit(library)
+    default = attribute(library[3], "default_input_pin_cap")
+    default = None if default is None else float(default) * unit
+    cells = groups(library[3], "cell")
+    if len(cells) != 1:
+        raise ValueError(f"{len(cells)} cells, not one")
+    pins = {}
+
+    def add(group, direction, capacitance):
+        own = largest_capacitance(group[3], unit)
+        for name in group[2]:
+            pins[name] = (attribute(group[3], "direction") or direction,
+                          own if own is not None else capacitance if capacitance is not None else default)
+
+    for pin in groups(cells[0][3], "pin"):
+        add(pin, None, None)
+    for bus in groups(cells[0][3], "bus") + groups(cells[0][3], "bundle"):
+        members = groups(bus[3], "pin")
+        if not members:
+            add(bus, None, None)
+        for pin in members:
+            add(pin, attribute(bus[3], "direction"), largest_capacitance(bus[3], unit))
+    return pins
+
+
+def check_pin_capacitance(args, problems):
+    group = "pin capacitance"
+    figures = {}
+    models = []
+    for corner in args.corners:
+        for ending, kind in (("", corner), ("_early", f"{corner} early")):
+            path = args.views / f"acl_slice_{corner}{ending}.lib"
+            try:
+                pins = pin_capacitances(read_liberty(path))
+            except (OSError, ValueError, IndexError) as error:
+                problems.fail(group, f"pin capacitance: {kind} model {path} cannot be parsed: {error}")
+                continue
+            models.append(kind)
+            for name, (direction, capacitance) in sorted(pins.items()):
+                if direction is None:
+                    problems.fail(group, f"pin capacitance: {name} has no direction in the {kind} model")
+                elif direction not in ("input", "inout"):
+                    continue
+                elif capacitance is None:
+                    problems.fail(group, f"pin capacitance: {name} has no capacitance in the {kind} model")
+                else:
+                    figures.setdefault(name, []).append((capacitance, kind))
+    if not figures:
+        problems.fail(group, "pin capacitance: no input pin in any model")
+        return
+
+    worst = {}
+    def bit_order(item):
+        match = re.fullmatch(r"(.*)\[(\d+)\]", item[0])
+        return (match.group(1), int(match.group(2))) if match else (item[0], -1)
+
+    for name, values in sorted(figures.items(), key=bit_order):
+        missing = [kind for kind in models if kind not in {model for _, model in values}]
+        if missing:
+            problems.fail(group, f"pin capacitance: {name} is no input of the {' and '.join(missing)} model")
+        capacitance, kind = max(values, key=lambda value: value[0])
+        over = [model for value, model in values if value > PIN_CAP_LIMIT_FF]
+        if name not in CLOCK_PORTS and over:
+            problems.fail(group, f"pin capacitance {name}: {capacitance:.2f} fF in the {kind} model, "
+                          f"over {PIN_CAP_LIMIT_FF:g} fF in {len(over)} of {len(models)} models", limit=1000)
+        base = re.sub(r"\[\d+\]$", "", name)
+        entry = worst.setdefault(base, {"pins": 0, "over": 0, "worst": None})
+        entry["pins"] += 1
+        entry["over"] += bool(over)
+        if entry["worst"] is None or capacitance > entry["worst"][0]:
+            entry["worst"] = (capacitance, name, kind)
+
+    print(f"VIEWS CHECK pin capacitance: at most {PIN_CAP_LIMIT_FF:g} fF on every input but "
+          f"{' and '.join(sorted(CLOCK_PORTS))}, worst of the {', '.join(models)} models")
+    for base, entry in sorted(worst.items(), key=lambda item: (item[0] in CLOCK_PORTS, item[0])):
+        capacitance, name, kind = entry["worst"]
+        verdict = "clock, not judged" if base in CLOCK_PORTS else f"{entry['over']} of {entry['pins']} pins over"
+        print(f"  {base:16s} {capacitance:7.2f} fF at {name:18s} ({kind}), {verdict}")
+
+
 # ABSTRACT
 def read_lef(path):
     macro = {"pins": {}, "obs": {}, "size": None, "class": None}
@@ -682,21 +794,25 @@ def check_constraints(args, problems):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--views", type=pathlib.Path, required=True)
-    parser.add_argument("--flat", type=pathlib.Path, required=True, help="folder of the flat sessions' tables")
+    parser.add_argument("--flat", type=pathlib.Path, help="folder of the flat sessions' tables")
     parser.add_argument("--out", type=pathlib.Path, required=True)
-    parser.add_argument("--sdc", nargs="+", required=True, help="the constraints the views were written from")
-    parser.add_argument("--macro-lib", required=True)
+    parser.add_argument("--sdc", nargs="+", help="the constraints the views were written from")
+    parser.add_argument("--macro-lib")
     parser.add_argument("--corners", nargs="+", default=["slow", "fast"])
     parser.add_argument("--modes", nargs="+", default=["func", "shift"])
-    parser.add_argument("--parts", nargs="+", default=["liberty", "abstract", "constraints"],
-                        choices=["liberty", "abstract", "constraints"])
+    parser.add_argument("--parts", nargs="+", default=["pin_capacitance", "liberty", "abstract", "constraints"],
+                        choices=["pin_capacitance", "liberty", "abstract", "constraints"])
     parser.add_argument("--tolerance-ps", type=float, default=5.0)
     parser.add_argument("--tolerance-pct", type=float, default=2.0)
     args = parser.parse_args()
+    if set(args.parts) - {"pin_capacitance"} and not (args.flat and args.sdc and args.macro_lib):
+        parser.error("the liberty, abstract and constraints parts need --flat, --sdc and --macro-lib")
     args.root = pathlib.Path(__file__).resolve().parent.parent
     args.out.mkdir(parents=True, exist_ok=True)
 
     problems = Problems()
+    if "pin_capacitance" in args.parts:
+        check_pin_capacitance(args, problems)
     if "liberty" in args.parts:
         for corner in args.corners:
             check_liberty(args, corner, problems)
