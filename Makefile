@@ -443,18 +443,21 @@ check-views-pin-cap-fault:
 # models (late read with -max, early with -min), and compared port by port
 # (doc/integration.rst). scripts/two_copy_netlist.py writes the top netlist
 # and its ideal wires from the abstract. Each session runs on two threads.
-# check-two-copy puts a BUFx2_ASAP7_75t_R in front of each of the second
-# copy's ring inputs, as the port budgets require. check-two-copy-direct wires
-# the hop straight through and is a known miss, because the models' input
-# tables hold for a BUFx2_ASAP7_75t_R at the pin alone.
-.PHONY: check-two-copy check-two-copy-direct check-two-copy-fault
-TWO_COPY := build/two_copy
-TWO_COPY_DIRECT := build/two_copy_direct
+# The ring hop is timed three ways, each in a folder of its own: wired
+# straight (direct), and through a BUFx2_ASAP7_75t_R (bufx2) or a
+# BUFx4_ASAP7_75t_R (bufx4) in front of each of the second copy's ring
+# inputs. check-two-copy runs the three side by side, six threads in all, and
+# fails if any of them fails; check-two-copy-HOP runs one.
+.PHONY: check-two-copy check-two-copy-fault
+TWO_COPY := build/two_copy_hops
+TWO_COPY_HOPS := direct bufx2 bufx4
+TWO_COPY_HOP_TARGETS := $(addprefix check-two-copy-,$(TWO_COPY_HOPS))
 TWO_COPY_CORNERS := slow fast
 TWO_COPY_EARLY := _early
+.PHONY: $(TWO_COPY_HOP_TARGETS)
 
 # $(1) output folder, $(2) ending of the early model's name, $(3) corners,
-# $(4) ring hop (buffered or direct)
+# $(4) ring hop
 define two_copy_timing
 	rm -rf $(1)
 	mkdir -p $(1)
@@ -482,19 +485,28 @@ define two_copy_timing
 	done
 endef
 
-check-two-copy:
-	$(call two_copy_timing,$(TWO_COPY),$(TWO_COPY_EARLY),$(TWO_COPY_CORNERS),buffered)
-	python3 scripts/check_two_copy.py --dir $(TWO_COPY) --corners $(TWO_COPY_CORNERS)
+# The comparison's output is kept in the hop's folder, where check-two-copy
+# reads its verdict back.
+$(TWO_COPY_HOP_TARGETS): check-two-copy-%:
+	$(call two_copy_timing,$(TWO_COPY)/$*,$(TWO_COPY_EARLY),$(TWO_COPY_CORNERS),$*)
+	python3 scripts/check_two_copy.py --dir $(TWO_COPY)/$* --hop $* --corners $(TWO_COPY_CORNERS) \
+	  > $(TWO_COPY)/$*/check.log; \
+	status=$$?; cat $(TWO_COPY)/$*/check.log; exit $$status
 
-check-two-copy-direct:
-	$(call two_copy_timing,$(TWO_COPY_DIRECT),$(TWO_COPY_EARLY),$(TWO_COPY_CORNERS),direct)
-	python3 scripts/check_two_copy.py --dir $(TWO_COPY_DIRECT) --corners $(TWO_COPY_CORNERS)
+check-two-copy:
+	status=0; \
+	$(MAKE) --no-print-directory -k -j 3 --output-sync=target $(TWO_COPY_HOP_TARGETS) || status=1; \
+	for hop in $(TWO_COPY_HOPS); do \
+	  grep -h "^TWO COPY CHECK \(PASS\|FAIL\): $$hop hop" $(TWO_COPY)/$$hop/check.log \
+	    || { echo "TWO COPY CHECK FAIL: no verdict for the $$hop hop"; status=1; }; \
+	done; \
+	exit $$status
 
 # The check must fail on hold when the late model is read as the early one.
 TWO_COPY_FAULT := build/two_copy_fault
 check-two-copy-fault:
-	$(call two_copy_timing,$(TWO_COPY_FAULT),,slow,buffered)
-	! python3 scripts/check_two_copy.py --dir $(TWO_COPY_FAULT) --corners slow > $(TWO_COPY_FAULT)/check.log
+	$(call two_copy_timing,$(TWO_COPY_FAULT),,slow,bufx2)
+	! python3 scripts/check_two_copy.py --dir $(TWO_COPY_FAULT) --hop bufx2 --corners slow > $(TWO_COPY_FAULT)/check.log
 	grep -q "^FAIL slow hold key_ready u_slice_a/key_ready" $(TWO_COPY_FAULT)/check.log
 
 # SIGN-OFF

@@ -3,6 +3,8 @@ import pathlib
 import re
 import sys
 
+from two_copy_netlist import HOPS
+
 HEADER = ["group", "port", "check", "slack_ps", "startpoint", "endpoint", "pin_slew_ps"]
 GROUPS = {
     "ring_hop": ("ring_clk", r"u_slice_b/ring_in_\w+(\[\d+\])?"),
@@ -159,6 +161,25 @@ def report_hop(args, corner, problems):
           "(not compared)")
 
 
+def check_top(args, problems):
+    """The top netlist in the folder has the ring hop that the check is asked for."""
+    path = args.dir / "two_copy_top.v"
+    try:
+        text = path.read_text()
+    except OSError as error:
+        problems.fail(f"{path}: {error}")
+        return
+    cell = HOPS[args.hop]
+    buffers = {name: len(re.findall(rf"^\s*{name} u_ring_buffer_", text, re.M)) for name in HOPS.values() if name}
+    wanted = {name: 34 if name == cell else 0 for name in buffers}
+    if buffers != wanted:
+        found = ", ".join(f"{count} {name}" for name, count in buffers.items()) or "none"
+        problems.fail(f"{path} has ring hop buffers {found}, not those of the {args.hop} hop")
+        return
+    print(f"TWO COPY CHECK {args.hop} hop: " + (f"a {cell} at each of B's 34 ring inputs" if cell
+                                                 else "A's ring_out_* wired straight to B's ring_in_*"))
+
+
 def check_corner(args, corner, problems, summary):
     tables = {}
     metas = {}
@@ -245,6 +266,7 @@ def check_corner(args, corner, problems, summary):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--dir", type=pathlib.Path, required=True, help="folder of the timing sessions")
+    parser.add_argument("--hop", choices=HOPS, required=True, help="ring hop of the top in the folder")
     parser.add_argument("--corners", nargs="+", default=["slow", "fast"])
     parser.add_argument("--tolerance-ps", type=float, default=5.0)
     parser.add_argument("--tolerance-pct", type=float, default=2.0)
@@ -252,6 +274,7 @@ def main():
 
     problems = Problems()
     summary = {}
+    check_top(args, problems)
     for corner in args.corners:
         check_corner(args, corner, problems, summary)
 
@@ -268,9 +291,9 @@ def main():
             print(f"TWO COPY CHECK {corner}: worst difference {difference:+.2f} ps at {port}")
 
     if problems.count:
-        print(f"TWO COPY CHECK FAIL: {problems.count} problems at {' '.join(args.corners)}")
+        print(f"TWO COPY CHECK FAIL: {args.hop} hop, {problems.count} problems at {' '.join(args.corners)}")
         sys.exit(1)
-    print(f"TWO COPY CHECK PASS: flat and model agree at every port at {' '.join(args.corners)}")
+    print(f"TWO COPY CHECK PASS: {args.hop} hop, flat and model agree at every port at {' '.join(args.corners)}")
 
 
 if __name__ == "__main__":

@@ -10,11 +10,15 @@ SHARED = ("core_clk", "core_rst_n", "ring_clk", "ring_rst_n", "scan_en")
 SUPPLIES = {"VDD", "VSS"}
 FLOP = "DFFHQNx1_ASAP7_75t_R"
 CLOCK_BUFFER = "BUFx4_ASAP7_75t_R"
-# A ring_in pin presents up to 25 fF of port wire, more than the 10 fF that
-# ring_out may drive, so a buffered hop puts this cell in front of each of
-# copy b's ring inputs, as sign-off drives every input.
-RING_BUFFER = "BUFx2_ASAP7_75t_R"
-HOPS = ("buffered", "direct")
+# Ring hop from copy a to copy b: wired straight, or through one chip buffer
+# in front of each of copy b's ring inputs. BUFx2_ASAP7_75t_R is the driver
+# that the port budgets require and sign-off puts on every input, and
+# BUFx4_ASAP7_75t_R a stronger one that they allow.
+HOPS = {
+    "direct": None,
+    "bufx2": "BUFx2_ASAP7_75t_R",
+    "bufx4": "BUFx4_ASAP7_75t_R",
+}
 COPIES = ("a", "b")
 # Top wires are ideal. Each gets one resistor a load of this value, so that
 # the timer joins the copies' port parasitics into one network.
@@ -84,7 +88,7 @@ class Top:
         self.instances.append((cell, name, connections))
 
 
-def build(ports, top_name, hop_kind):
+def build(ports, top_name, hop_cell):
     for name in SHARED:
         if name not in ports or ports[name][0] != "input":
             raise ValueError(f"the abstract has no input {name}")
@@ -119,7 +123,7 @@ def build(ports, top_name, hop_kind):
     top.wires.append(("core_clk_top", None))
     for base in ring_out:
         top.wires.append((f"hop_{base[len('ring_out_'):]}", ports[base][1]))
-        if hop_kind == "buffered":
+        if hop_cell:
             top.wires.append((f"hop_buffered_{base[len('ring_out_'):]}", ports[base][1]))
     for copy in COPIES:
         for base, indices in captured:
@@ -137,7 +141,7 @@ def build(ports, top_name, hop_kind):
             elif RING.fullmatch(base):
                 field = re.sub(r"ring_(in|out)_", "", base)
                 end = (copy, base.startswith("ring_out_"))
-                if end == ("b", False) and hop_kind == "buffered":
+                if end == ("b", False) and hop_cell:
                     net = f"hop_buffered_{field}"
                 elif end in (("a", True), ("b", False)):
                     net = f"hop_{field}"
@@ -149,12 +153,12 @@ def build(ports, top_name, hop_kind):
         top.instance("acl_slice", f"u_slice_{copy}", pins)
 
     # RING HOP BUFFERS
-    if hop_kind == "buffered":
+    if hop_cell:
         for base in ring_out:
             field = base[len("ring_out_"):]
             for bit in bits(field, ports[base][1]):
                 name = "u_ring_buffer_" + re.sub(r"\W+", "_", bit).strip("_")
-                top.instance(RING_BUFFER, name, [("A", None, "input", f"hop_{bit}"),
+                top.instance(hop_cell, name, [("A", None, "input", f"hop_{bit}"),
                                                  ("Y", None, "output", f"hop_buffered_{bit}")])
 
     # CLOCK OF THE TOP REGISTERS
@@ -233,17 +237,17 @@ def main():
     parser.add_argument("--verilog", type=pathlib.Path, required=True)
     parser.add_argument("--spef", type=pathlib.Path, required=True)
     parser.add_argument("--hop", choices=HOPS, required=True,
-                        help=f"ring hop from copy a to copy b, through a {RING_BUFFER} on each bit or direct")
+                        help="ring hop from copy a to copy b, wired straight or through the named buffer on each bit")
     args = parser.parse_args()
     try:
-        top = build(buses(lef_pins(args.lef)), args.top, args.hop)
+        top = build(buses(lef_pins(args.lef)), args.top, HOPS[args.hop])
         netlist_text = verilog(top)
         spef_text = spef(top)
     except (OSError, ValueError) as error:
         print(f"TWO COPY NETLIST FAIL: {error}")
         sys.exit(1)
     source = f"written by scripts/two_copy_netlist.py from {args.lef}"
-    hop_text = f"through a {RING_BUFFER} on each bit" if args.hop == "buffered" else "wired directly"
+    hop_text = f"through a {HOPS[args.hop]} on each bit" if HOPS[args.hop] else "wired straight"
     args.verilog.write_text(f"// Two copies of acl_slice, the ring hop from copy a to copy b {hop_text},\n"
                             f"// and top registers on key_ready and result_*, {source}.\n" + netlist_text)
     args.spef.write_text(f"// Ideal top wires of {args.top}, {source}.\n" + spef_text)
