@@ -384,7 +384,8 @@ views: $(FINISHED)
 	done
 
 # CHECK OF THE VIEWS
-# Each timing model against the flat routed block at its corner, with the
+# The capacitance of every input pin but the clock pins in all four models,
+# then each timing model against the flat routed block at its corner, with the
 # same parasitics and constraints, arc by arc at every port, and setup and
 # hold with a BUFx2_ASAP7_75t_R driving every data input on both sides, at
 # the transitions on its input that the tables were measured at and between
@@ -456,6 +457,22 @@ check-views-fault:
 	grep -q "^FAIL obstruction .* on M4 covers a pin" $(VIEWS_FAULT)/raw.log
 	grep -q "^FAIL .*acl_slice_func_slow.sdc still needs the sign-off helper" $(VIEWS_FAULT)/raw.log
 
+# The pin capacitance check must fail on a copy of the four models in which
+# the fast early model gives ring_in_data[18] a long port wire.
+VIEWS_PIN_CAP_FAULT := build/checks/views_pin_cap_fault
+.PHONY: check-views-pin-cap-fault
+check-views-pin-cap-fault:
+	rm -rf $(VIEWS_PIN_CAP_FAULT)
+	mkdir -p $(VIEWS_PIN_CAP_FAULT)/views
+	cp $(foreach corner,$(VIEWS_CORNERS),$(VIEWS)/acl_slice_$(corner).lib $(VIEWS)/acl_slice_$(corner)_early.lib) \
+	  $(VIEWS_PIN_CAP_FAULT)/views/
+	sed -f tests/cases/views_pin_cap.sed $(VIEWS)/acl_slice_fast_early.lib > $(VIEWS_PIN_CAP_FAULT)/views/acl_slice_fast_early.lib
+	test "$$(diff $(VIEWS)/acl_slice_fast_early.lib $(VIEWS_PIN_CAP_FAULT)/views/acl_slice_fast_early.lib | grep -c '^>')" -eq 1
+	! python3 scripts/check_views.py --views $(VIEWS_PIN_CAP_FAULT)/views --out $(VIEWS_PIN_CAP_FAULT) \
+	  --parts pin_capacitance > $(VIEWS_PIN_CAP_FAULT)/check.log
+	grep "^FAIL pin capacitance ring_in_data\[18\]: 25.30 fF in the fast early model, over 5 fF in 1 of 4 models" \
+	  $(VIEWS_PIN_CAP_FAULT)/check.log
+
 # TWO COPIES AT THE TOP
 # Two copies with the ring hop from the first to the second and top registers
 # on key_ready and result_*, timed at each corner in a session of its own,
@@ -463,18 +480,21 @@ check-views-fault:
 # models (late read with -max, early with -min), and compared port by port
 # (doc/integration.rst). scripts/two_copy_netlist.py writes the top netlist
 # and its ideal wires from the abstract. Each session runs on two threads.
-# check-two-copy puts a BUFx2_ASAP7_75t_R in front of each of the second
-# copy's ring inputs, as the port budgets require. check-two-copy-direct wires
-# the hop straight through and is a known miss, because the models' input
-# tables hold for a BUFx2_ASAP7_75t_R at the pin alone.
-.PHONY: check-two-copy check-two-copy-direct check-two-copy-fault
-TWO_COPY := build/two_copy
-TWO_COPY_DIRECT := build/two_copy_direct
+# The ring hop is timed three ways, each in a folder of its own: wired
+# straight (direct), and through a BUFx2_ASAP7_75t_R (bufx2) or a
+# BUFx4_ASAP7_75t_R (bufx4) in front of each of the second copy's ring
+# inputs. check-two-copy runs the three side by side, six threads in all, and
+# fails if any of them fails; check-two-copy-HOP runs one.
+.PHONY: check-two-copy check-two-copy-fault
+TWO_COPY := build/two_copy_hops
+TWO_COPY_HOPS := direct bufx2 bufx4
+TWO_COPY_HOP_TARGETS := $(addprefix check-two-copy-,$(TWO_COPY_HOPS))
 TWO_COPY_CORNERS := slow fast
 TWO_COPY_EARLY := _early
+.PHONY: $(TWO_COPY_HOP_TARGETS)
 
 # $(1) output folder, $(2) ending of the early model's name, $(3) corners,
-# $(4) ring hop (buffered or direct)
+# $(4) ring hop
 define two_copy_timing
 	rm -rf $(1)
 	mkdir -p $(1)
@@ -502,19 +522,28 @@ define two_copy_timing
 	done
 endef
 
-check-two-copy:
-	$(call two_copy_timing,$(TWO_COPY),$(TWO_COPY_EARLY),$(TWO_COPY_CORNERS),buffered)
-	python3 scripts/check_two_copy.py --dir $(TWO_COPY) --corners $(TWO_COPY_CORNERS)
+# The comparison's output is kept in the hop's folder, where check-two-copy
+# reads its verdict back.
+$(TWO_COPY_HOP_TARGETS): check-two-copy-%:
+	$(call two_copy_timing,$(TWO_COPY)/$*,$(TWO_COPY_EARLY),$(TWO_COPY_CORNERS),$*)
+	python3 scripts/check_two_copy.py --dir $(TWO_COPY)/$* --hop $* --corners $(TWO_COPY_CORNERS) \
+	  > $(TWO_COPY)/$*/check.log; \
+	status=$$?; cat $(TWO_COPY)/$*/check.log; exit $$status
 
-check-two-copy-direct:
-	$(call two_copy_timing,$(TWO_COPY_DIRECT),$(TWO_COPY_EARLY),$(TWO_COPY_CORNERS),direct)
-	python3 scripts/check_two_copy.py --dir $(TWO_COPY_DIRECT) --corners $(TWO_COPY_CORNERS)
+check-two-copy:
+	status=0; \
+	$(MAKE) --no-print-directory -k -j 3 --output-sync=target $(TWO_COPY_HOP_TARGETS) || status=1; \
+	for hop in $(TWO_COPY_HOPS); do \
+	  grep -h "^TWO COPY CHECK \(PASS\|FAIL\): $$hop hop" $(TWO_COPY)/$$hop/check.log \
+	    || { echo "TWO COPY CHECK FAIL: no verdict for the $$hop hop"; status=1; }; \
+	done; \
+	exit $$status
 
 # The check must fail on hold when the late model is read as the early one.
 TWO_COPY_FAULT := build/two_copy_fault
 check-two-copy-fault:
-	$(call two_copy_timing,$(TWO_COPY_FAULT),,slow,buffered)
-	! python3 scripts/check_two_copy.py --dir $(TWO_COPY_FAULT) --corners slow > $(TWO_COPY_FAULT)/check.log
+	$(call two_copy_timing,$(TWO_COPY_FAULT),,slow,bufx2)
+	! python3 scripts/check_two_copy.py --dir $(TWO_COPY_FAULT) --hop bufx2 --corners slow > $(TWO_COPY_FAULT)/check.log
 	grep -q "^FAIL slow hold key_ready u_slice_a/key_ready" $(TWO_COPY_FAULT)/check.log
 
 # SIGN-OFF
