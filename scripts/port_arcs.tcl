@@ -1,8 +1,9 @@
 namespace eval port_arcs {
   variable clocks {core_clk ring_clk}
   # Every data input is measured behind the chip driver that the port budgets
-  # require, with these transitions at its input A (ps). They are the kit's
-  # own axis, which ends at its 320 ps slew limit.
+  # require, with these transitions at its input A (ps), or with them at the
+  # port itself where the driver is empty. They are the kit's own axis, which
+  # ends at its 320 ps slew limit.
   variable driver BUFx2_ASAP7_75t_R
   variable driver_pin Y
   variable table_slews {5 10 20 40 80 160 320}
@@ -120,8 +121,12 @@ proc port_arcs::write_inputs { handle slews } {
       dict set reached $port [check_pins $port $clock]
     }
     foreach slew $slews {
-      set_driving_cell -lib_cell $driver -pin $driver_pin -input_transition_rise $slew \
-        -input_transition_fall $slew [get_ports $inputs]
+      if {$driver eq ""} {
+        set_input_transition $slew [get_ports $inputs]
+      } else {
+        set_driving_cell -lib_cell $driver -pin $driver_pin -input_transition_rise $slew \
+          -input_transition_fall $slew [get_ports $inputs]
+      }
       foreach port $inputs {
         set pins [dict get $reached $port]
         foreach transition {rise fall} {

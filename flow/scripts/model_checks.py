@@ -169,7 +169,7 @@ def patch(args):
     for port, clock, transition, load, value, slew in read_table(
             args.tables, ["port", "clock", "transition", "load", "ps", "slew"]):
         tables[(port, clock, transition, load_key(load))] = (float(value), float(slew))
-    driver = read_driver(args.driver_libs, args.driver)
+    driver = read_driver(args.driver_libs, args.driver) if args.driver else None
     derates = {"early": args.derate_early, "late": args.derate_late}
 
     used = set()
@@ -210,7 +210,11 @@ def patch(args):
                     sys.exit(f"model_checks: {pin} {kind} {table} is no scalar in {args.model}: {line.strip()}")
                 if pin not in capacitance:
                     sys.exit(f"model_checks: input {pin} has no capacitance in {args.model}")
-                index, entries = driver_table(driver, capacitance[pin], checks[key], key[1], key[3], derates)
+                if driver is None:
+                    index = sorted(checks[key])
+                    entries = [checks[key][slew] for slew in index]
+                else:
+                    index, entries = driver_table(driver, capacitance[pin], checks[key], key[1], key[3], derates)
                 if len(index) < 2:
                     sys.exit(f"model_checks: {pin} {kind} {table} has {len(index)} distinct edges behind "
                              f"{args.driver}, too few for a table")
@@ -269,6 +273,12 @@ def patch(args):
     for port, arc, clock, transition in kept:
         print(f"model_checks: kept {arc} {port} {transition} against {clock} as written")
 
+    if args.driver:
+        early_inputs = f"tables for a {args.driver} driving each input"
+        inputs = (f"{early_inputs}, indexed by the edge that it gives into the pin capacitance, counted from the "
+                  "arrival that the timer gives it at the pin")
+    else:
+        early_inputs = inputs = "tables against the transition at each input pin, measured with that edge at the pin"
     with open(args.output, "w") as handle:
         if args.early:
             handle.write(
@@ -277,20 +287,19 @@ def patch(args):
                 "from the routed database, for read_liberty -min beside the late "
                 f"model acl_slice_{args.corner}.lib. Clock to output and output slew are those of the "
                 "earliest paths, nominal, for the chip's load alone, and take the chip's early derate; "
-                f"setup and hold are the late model's tables for a {args.driver} driving each input. */\n"
+                f"setup and hold are the late model's {early_inputs}. */\n"
             )
         else:
             handle.write(
                 f"/* Timing model of acl_slice at the {args.corner} corner ({CORNERS[args.corner]}), "
                 "written by make views (flow/scripts/write_views.tcl, flow/scripts/model_checks.py) "
-                f"from the routed database. Setup and hold are tables for a {args.driver} driving each input, "
-                "indexed by the edge that it gives into the pin capacitance, counted from the arrival that "
-                "the timer gives it at the pin, and include the block's derates; clock to output is "
+                f"from the routed database. Setup and hold are {inputs}, and include the block's derates; clock to output is "
                 "nominal, for the chip's load alone, and takes the chip's derates. */\n"
             )
         handle.write("\n".join(lines) + "\n")
-    print(f"model_checks: {len(used)} setup and hold tables behind {args.driver} at "
-          f"{', '.join(f'{slew:g}' for slew in slews)} ps on its input, with {smallest_index} or more points, "
+    where = f"behind {args.driver} at" if args.driver else "at the pin at"
+    print(f"model_checks: {len(used)} setup and hold tables {where} "
+          f"{', '.join(f'{slew:g}' for slew in slews)} ps, with {smallest_index} or more points, "
           f"and {len(outputs)} clock to output tables set, {len(kept)} values kept")
 
 
@@ -325,8 +334,8 @@ def main():
     setter = commands.add_parser("patch", help="write the model with the measured values")
     setter.add_argument("--corner", choices=sorted(CORNERS), required=True)
     setter.add_argument("--early", action="store_true", help="the early model, from the earliest paths")
-    setter.add_argument("--driver", required=True, help="the cell that drove every data input")
-    setter.add_argument("--driver-libs", nargs="+", required=True, help="cell libraries, one of which holds it")
+    setter.add_argument("--driver", help="the cell that drove every data input; none for an edge at the pin")
+    setter.add_argument("--driver-libs", nargs="+", help="cell libraries, one of which holds it")
     setter.add_argument("--derate-early", type=float, required=True)
     setter.add_argument("--derate-late", type=float, required=True)
     setter.add_argument("model")
@@ -334,6 +343,8 @@ def main():
     setter.add_argument("tables")
     setter.add_argument("output")
     args = parser.parse_args()
+    if args.command == "patch" and args.driver and not args.driver_libs:
+        parser.error("--driver needs --driver-libs")
     if args.command == "outputs":
         list_outputs(args)
     elif args.command == "port-nets":

@@ -65,12 +65,13 @@ close $handle
 # SETUP AND HOLD WITH DERATES
 # write_timing_model sets the derates aside while it measures, so its setup
 # and hold values lack the block's own OCV, which made them up to 36 ps
-# optimistic at the slow corner. They are measured here with the derates and
-# with the driver that the port budgets require on every data input, at each
-# transition of the tables at the driver's input. A long port wire shields
-# the driver from most of its capacitance in the flat block, while the chip's
-# timer drives the model pin's lumped capacitance, so the tables are referred
-# to that lumped pin (flow/scripts/model_checks.py).
+# optimistic at the slow corner. They are measured here with the derates, at
+# each transition of the kit's axis set at the data input ports themselves.
+# Each input drives one buffer at its pin, so the pin is under 5 fF and its
+# wire short, and the chip's timer gives the model pin the edge that the flat
+# block sees. The tables then hold for any driver, read at its own edge, and
+# the straight ring hop's slow edge falls inside them.
+set port_arcs::driver ""
 port_arcs::write $work/checks_$view_corner.tsv inputs $port_arcs::table_slews
 
 # CLOCK TO OUTPUT WITHOUT DERATES
@@ -89,9 +90,7 @@ port_arcs::write_tables $work/outputs_$view_corner.tsv $work/port_nets_$view_cor
   [list max $work/tables_$view_corner.tsv min $work/tables_${view_corner}_early.tsv]
 
 # MEASURED VALUES INTO THE MODELS
-set driver [list --driver $port_arcs::driver \
-  --driver-libs {*}$::env([string toupper $view_corner]_LIB_FILES) \
-  --derate-early [dict get $port_arcs::derates early] --derate-late [dict get $port_arcs::derates late]]
+set driver [list --derate-early [dict get $port_arcs::derates early] --derate-late [dict get $port_arcs::derates late]]
 exec python3 $model_checks patch --corner $view_corner {*}$driver $raw $work/checks_$view_corner.tsv \
   $work/tables_$view_corner.tsv $views/acl_slice_$view_corner.lib >@ stdout
 puts "VIEWS timing model $views/acl_slice_$view_corner.lib"
