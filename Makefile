@@ -57,8 +57,8 @@ $(STAMPS)/place.done: $(STAMPS)/floorplan.done $(STAMPS)/place.inputs
 # The stages from the clock tree on also read flow/layout.mk, so that their
 # settings can change without a new synthesis.
 LAYOUT := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/layout.mk ENGINES=$(ENGINES)
-CTS_INPUTS := flow/layout.mk $(addprefix flow/scripts/,clock_tree.tcl post_cts.tcl scan_reorder.tcl sram_hold_buffers.tcl)
-ROUTE_INPUTS := $(addprefix flow/scripts/,pre_global_route.tcl post_global_route.tcl grt_hold.tcl clock_sink_buffers.tcl dpl_window.tcl)
+CTS_INPUTS := flow/layout.mk $(addprefix flow/scripts/,clock_tree.tcl post_cts.tcl scan_reorder.tcl clock_branches.tcl sram_hold_buffers.tcl)
+ROUTE_INPUTS := $(addprefix flow/scripts/,pre_global_route.tcl post_global_route.tcl grt_hold.tcl clock_branches.tcl clock_sink_buffers.tcl dpl_window.tcl)
 ECO_INPUTS := $(addprefix flow/scripts/,eco_extract.tcl eco.tcl clock_sink_buffers.tcl dpl_window.tcl)
 FINISH_INPUTS := flow/scripts/mesh_rc.tcl
 

@@ -7,14 +7,7 @@ set block [ord::get_db_block]
 set out $::env(OUT)
 file mkdir [file dirname $out]
 
-proc driver_of { net } {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return NULL
-}
+source [file join [file dirname [info script]] .. flow scripts clock_branches.tcl]
 
 proc master_of { inst } {
   return [[$inst getMaster] getName]
@@ -22,74 +15,6 @@ proc master_of { inst } {
 
 proc is_hold { inst } {
   return [string match hold* [$inst getName]]
-}
-
-proc is_buffer { inst } {
-  return [regexp {^(BUF|HB)} [master_of $inst]]
-}
-
-# CLOCK BRANCHES
-proc branch_of { inst } {
-  set net [[$inst findITerm CLK] getNet]
-  while {$net ne "NULL"} {
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "INPUT"} {
-        return "free [$bterm getName]"
-      }
-    }
-    set driver [driver_of $net]
-    if {$driver eq "NULL"} {
-      return "undriven"
-    }
-    set cell [$driver getInst]
-    switch -glob [master_of $cell] {
-      ICG* {
-        return [$cell getName]
-      }
-      BUF* - CKINV* - INV* - HB* {
-        set net [[$cell findITerm A] getNet]
-      }
-      default {
-        return "unknown [$cell getName]"
-      }
-    }
-  }
-  return "unconnected"
-}
-
-proc leaf_of { inst } {
-  set net [[$inst findITerm CLK] getNet]
-  return [expr {$net eq "NULL" ? "unconnected" : [$net getName]}]
-}
-
-set branch [dict create]
-set leaf [dict create]
-foreach inst [$block getInsts] {
-  if {[string match SDFH* [master_of $inst]] || [string match DFF* [master_of $inst]]} {
-    dict set branch $inst [branch_of $inst]
-    dict set leaf $inst [leaf_of $inst]
-  }
-}
-
-# Source of a net through every buffer: a register or cell, or an input port.
-proc source_of { net } {
-  while {$net ne "NULL"} {
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "INPUT"} {
-        return [list port [$bterm getName]]
-      }
-    }
-    set driver [driver_of $net]
-    if {$driver eq "NULL"} {
-      return [list none ""]
-    }
-    set inst [$driver getInst]
-    if {![is_buffer $inst]} {
-      return [list cell $inst]
-    }
-    set net [[$inst findITerm A] getNet]
-  }
-  return [list none ""]
 }
 
 # Endpoints behind a hold buffer: register and SRAM pins and output ports,
@@ -144,13 +69,12 @@ foreach {class -} $classes {
 }
 set rows {}
 set total 0
-set other_masters [dict create]
 foreach inst [$block getInsts] {
   if {![is_hold $inst]} {
     continue
   }
   incr total
-  lassign [source_of [[$inst findITerm A] getNet]] source_kind source
+  lassign [net_source [[$inst findITerm A] getNet]] source_kind source
   set sinks [sinks_of $inst]
   set kinds {}
   set across 0
@@ -166,15 +90,11 @@ foreach inst [$block getInsts] {
       lappend kinds sram
     } elseif {$pin eq "SI"} {
       lappend kinds scan
-      if {$source_kind ne "cell" || ![dict exists $branch $source] || ![dict exists $branch $load]
-          || [dict get $branch $source] ne [dict get $branch $load]} {
+      if {$source_kind ne "cell" || ![string match SDFH* [master_of $source]] || [clock_branch $source] ne [clock_branch $load]} {
         set across 1
       }
-    } elseif {[dict exists $branch $load] || [string match ICG* [master_of $load]]} {
-      lappend kinds register
     } else {
-      lappend kinds other
-      dict set other_masters "[master_of $load]/[[$object getMTerm] getName]" 1
+      lappend kinds register
     }
   }
   set kinds [lsort -unique $kinds]
@@ -194,27 +114,18 @@ foreach inst [$block getInsts] {
 }
 
 # SCAN HOPS
-set hops 0
-set hops_across_branches 0
-set hops_across_leaves 0
-foreach inst [dict keys $branch] {
-  set scan_input [$inst findITerm SI]
-  if {$scan_input eq "NULL" || [$scan_input getNet] eq "NULL"} {
-    continue
-  }
-  lassign [source_of [$scan_input getNet]] kind source
-  if {$kind ne "cell" || ![dict exists $branch $source]} {
-    continue
-  }
-  incr hops
-  if {[dict get $branch $source] ne [dict get $branch $inst]} {
-    incr hops_across_branches
-  }
-  if {[dict get $leaf $source] ne [dict get $leaf $inst]} {
-    incr hops_across_leaves
+set hop_classes [dict create leaf 0 branch 0 across 0]
+set branches [dict create]
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [master_of $inst]]} {
+    dict set branches [clock_branch $inst] 1
+    set class [scan_hop_class $inst]
+    if {$class ne "none"} {
+      dict incr hop_classes $class
+    }
   }
 }
-set branches [llength [lsort -unique [dict values $branch]]]
+set hops [tcl::mathop::+ {*}[dict values $hop_classes]]
 
 set handle [open $out.tsv w]
 puts $handle "instance\tmaster\tclass"
@@ -227,9 +138,8 @@ set lines [list "HOLD BUFFERS $total in $::env(ODB)"]
 foreach {class title} $classes {
   lappend lines [format "HOLD BUFFERS %-34s %6d" $title [dict get $counts $class]]
 }
-lappend lines [format "SCAN HOPS %d between registers, %d across branches, %d across leaves (%d branches)" \
-  $hops $hops_across_branches $hops_across_leaves $branches]
-lappend lines "HOLD BUFFERS other loads: [lrange [lsort [dict keys $other_masters]] 0 19]"
+lappend lines [format "SCAN HOPS %d between flops, %d inside a leaf, %d between leaves of a branch, %d across branches (%d branches)" \
+  $hops [dict get $hop_classes leaf] [dict get $hop_classes branch] [dict get $hop_classes across] [dict size $branches]]
 set handle [open $out.txt w]
 puts $handle [join $lines \n]
 close $handle

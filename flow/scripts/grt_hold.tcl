@@ -23,26 +23,7 @@ set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 estimate_parasitics -global_routing
 
-proc clock_branch { inst } {
-  set net [[$inst findITerm CLK] getNet]
-  while {$net ne "NULL" && ![llength [$net getBTerms]]} {
-    set driver NULL
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-      }
-    }
-    if {$driver eq "NULL"} {
-      break
-    }
-    set cell [$driver getInst]
-    if {[string match ICG* [[$cell getMaster] getName]]} {
-      return [$cell getName]
-    }
-    set net [[$cell findITerm A] getNet]
-  }
-  return free
-}
+source [file join [file dirname [info script]] clock_branches.tcl]
 
 proc repair_hold_class { margin } {
   if {[catch {repair_timing -hold -hold_margin $margin -max_buffer_percent 10 -verbose} message]} {
@@ -51,32 +32,10 @@ proc repair_hold_class { margin } {
 }
 
 # Scan hops inside a branch
-set block [ord::get_db_block]
 set branch_hops {}
-foreach inst [$block getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]]} {
-    continue
-  }
-  set net [[$inst findITerm SI] getNet]
-  while {$net ne "NULL"} {
-    set driver NULL
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-      }
-    }
-    if {$driver eq "NULL"} {
-      break
-    }
-    set source [$driver getInst]
-    if {[regexp {^(BUF|HB)} [[$source getMaster] getName]]} {
-      set net [[$source findITerm A] getNet]
-      continue
-    }
-    if {[string match SDFH* [[$source getMaster] getName]] && [clock_branch $source] eq [clock_branch $inst]} {
-      lappend branch_hops [$inst getName]
-    }
-    break
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]] && [scan_hop_class $inst] in {leaf branch}} {
+    lappend branch_hops [$inst getName]
   }
 }
 set branch_cells [get_cells $branch_hops]

@@ -54,32 +54,9 @@ close $handle
 puts "GAP written: $out.endpoints.txt $out.nets.tsv ($source)"
 
 # ENDPOINT CLASSES
-# A scan input is classed by its launching flop, found through buffers: on the
-# same leaf net, in the same clock branch (nearest clock gate), or across.
-proc gap_driver { net } {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return NULL
-}
-
-proc gap_branch { inst } {
-  set net [[$inst findITerm CLK] getNet]
-  while {$net ne "NULL" && ![llength [$net getBTerms]]} {
-    set driver [gap_driver $net]
-    if {$driver eq "NULL"} {
-      break
-    }
-    set cell [$driver getInst]
-    if {[string match ICG* [[$cell getMaster] getName]]} {
-      return [$cell getName]
-    }
-    set net [[$cell findITerm A] getNet]
-  }
-  return free
-}
+# A scan input is classed by its launching flop: on the same leaf net, in
+# the same clock branch (nearest clock gate), or across.
+source [file join [file dirname [info script]] clock_branches.tcl]
 
 set handle [open $out.classes.tsv w]
 puts $handle "endpoint\tclass"
@@ -105,27 +82,8 @@ foreach inst [[ord::get_db_block] getInsts] {
   if {![string match SDFH* $master]} {
     continue
   }
-  set class scan_across_branches
-  set net [[$inst findITerm SI] getNet]
-  while {$net ne "NULL"} {
-    set driver [gap_driver $net]
-    if {$driver eq "NULL"} {
-      break
-    }
-    set source [$driver getInst]
-    if {[regexp {^(BUF|HB)} [[$source getMaster] getName]]} {
-      set net [[$source findITerm A] getNet]
-      continue
-    }
-    if {[string match SDFH* [[$source getMaster] getName]]} {
-      if {[[$source findITerm CLK] getNet] eq [[$inst findITerm CLK] getNet]} {
-        set class scan_leaf
-      } elseif {[gap_branch $source] eq [gap_branch $inst]} {
-        set class scan_branch
-      }
-    }
-    break
-  }
+  set class [dict get {leaf scan_leaf branch scan_branch across scan_across_branches none scan_across_branches} \
+    [scan_hop_class $inst]]
   puts $handle "[$inst getName]/SI\t$class"
 }
 close $handle

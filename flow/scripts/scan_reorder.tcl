@@ -8,18 +8,7 @@
 # only a dropped scan input are removed.
 set block [ord::get_db_block]
 
-proc reorder_driver { net } {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return NULL
-}
-
-proc reorder_is_buffer { inst } {
-  return [regexp {^(BUF|HB)} [[$inst getMaster] getName]]
-}
+source [file join [file dirname [info script]] clock_branches.tcl]
 
 proc reorder_center { inst } {
   set box [$inst getBBox]
@@ -44,52 +33,12 @@ proc reorder_scan_loads { net } {
       set inst [$iterm getInst]
       if {[[$iterm getMTerm] getName] eq "SI" && [string match SDFH* [[$inst getMaster] getName]]} {
         lappend loads [list pin $iterm]
-      } elseif {[reorder_is_buffer $inst] && [[$iterm getMTerm] getName] eq "A"} {
+      } elseif {[is_buffer $inst] && [[$iterm getMTerm] getName] eq "A"} {
         lappend nets [[$inst findITerm Y] getNet]
       }
     }
   }
   return $loads
-}
-
-proc reorder_branch { inst } {
-  set net [[$inst findITerm CLK] getNet]
-  while {$net ne "NULL"} {
-    if {[llength [$net getBTerms]]} {
-      return "free"
-    }
-    set driver [reorder_driver $net]
-    if {$driver eq "NULL"} {
-      return "undriven"
-    }
-    set cell [$driver getInst]
-    if {[string match ICG* [[$cell getMaster] getName]]} {
-      return [$cell getName]
-    }
-    set net [[$cell findITerm A] getNet]
-  }
-  return "unconnected"
-}
-
-# Nearest-neighbour walk over items {name x y} from (x, y).
-proc reorder_walk { items x y } {
-  set order {}
-  while {[llength $items]} {
-    set nearest 0
-    set best -1
-    for {set index 0} {$index < [llength $items]} {incr index} {
-      lassign [lindex $items $index] - px py
-      set distance [expr {abs($px - $x) + abs($py - $y)}]
-      if {$best < 0 || $distance < $best} {
-        set nearest $index
-        set best $distance
-      }
-    }
-    lassign [lindex $items $nearest] name x y
-    lappend order $name
-    set items [lreplace $items $nearest $nearest]
-  }
-  return $order
 }
 
 # CHAINS AS THEY STAND
@@ -139,7 +88,7 @@ foreach order $chains {
   set part {}
   set part_branch ""
   foreach unit $units {
-    set branch [reorder_branch [lindex $unit 0]]
+    set branch [clock_branch [lindex $unit 0]]
     if {$branch ne $part_branch && [llength $part]} {
       lappend parts $part
       set part {}
@@ -179,7 +128,7 @@ foreach order $chains {
         lappend leaf_items $item
       }
     }
-    set leaf_order [reorder_walk $leaf_items $x $y]
+    set leaf_order [nearest_walk $leaf_items $x $y]
     if {$first_leaf ne ""} {
       set leaf_order [linsert $leaf_order 0 [lindex $first_leaf 0]]
     }
@@ -199,7 +148,7 @@ foreach order $chains {
           lappend items [list $unit {*}[reorder_center [lindex $unit 0]]]
         }
       }
-      set walk [reorder_walk $items $x $y]
+      set walk [nearest_walk $items $x $y]
       if {$fixed_first ne ""} {
         set walk [linsert $walk 0 $fixed_first]
       }
@@ -255,8 +204,8 @@ while {[llength $nets]} {
   if {[llength [$net getBTerms]] || [llength [$net getITerms]] != 1} {
     continue
   }
-  set driver [reorder_driver $net]
-  if {$driver eq "NULL" || ![reorder_is_buffer [$driver getInst]]} {
+  set driver [net_driver $net]
+  if {$driver eq "NULL" || ![is_buffer [$driver getInst]]} {
     continue
   }
   set buffer [$driver getInst]
