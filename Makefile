@@ -37,7 +37,7 @@ function:
 # earlier stage, has changed.
 SYNTH_INPUTS := $(RTL) flow/config.mk flow/scripts/synth.tcl $(SDC)
 FLOORPLAN_INPUTS := $(addprefix flow/scripts/,outline.tcl scan_swap.tcl floorplan.tcl pins.tcl tapcell.tcl pdn.tcl mesh_rc.tcl)
-PLACE_INPUTS := $(addprefix flow/scripts/,post_global_place.tcl scan_stitch.tcl port_buffers.tcl)
+PLACE_INPUTS := $(addprefix flow/scripts/,post_global_place.tcl scan_stitch.tcl clock_branches.tcl port_buffers.tcl)
 
 $(STAMPS)/%.inputs: FORCE
 	@scripts/stamp.sh $@ $($(shell echo $* | tr a-z A-Z)_INPUTS)

@@ -1,14 +1,7 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-proc driver_of { net } {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return NULL
-}
+source [file join [file dirname [info script]] clock_branches.tcl]
 
 proc input_port_of { net } {
   foreach bterm [$net getBTerms] {
@@ -30,7 +23,7 @@ proc trace_to_port { net } {
     if {$port ne ""} {
       return [list $port $inversions $gate]
     }
-    set driver [driver_of $net]
+    set driver [net_driver $net]
     if {$driver eq "NULL"} {
       return [list "" $inversions "undriven net [$net getName]"]
     }
@@ -192,28 +185,6 @@ proc centroid { points } {
   }
   set count [llength $points]
   return [list [expr {round($x / $count)}] [expr {round($y / $count)}]]
-}
-
-# Orders points by always stepping to the nearest one not yet visited,
-# starting from the one nearest to (x, y).
-proc nearest_walk { points x y } {
-  set order {}
-  while {[llength $points]} {
-    set nearest 0
-    set best -1
-    for {set index 0} {$index < [llength $points]} {incr index} {
-      lassign [lindex $points $index] - px py
-      set distance [expr {abs($px - $x) + abs($py - $y)}]
-      if {$best < 0 || $distance < $best} {
-        set nearest $index
-        set best $distance
-      }
-    }
-    lassign [lindex $points $nearest] inst x y
-    lappend order $inst
-    set points [lreplace $points $nearest $nearest]
-  }
-  return $order
 }
 
 # CHAINS BY CLOCK BRANCH
@@ -386,7 +357,7 @@ foreach chain [lsort -integer [dict keys $chains]] {
   set sink ""
   set tie_net [port_net $block $scan_out_name]
   while 1 {
-    set driver [driver_of $tie_net]
+    set driver [net_driver $tie_net]
     if {$driver eq "NULL"} {
       utl::error FLW 939 "$scan_out_name has no driver."
     }
@@ -421,7 +392,7 @@ foreach chain [lsort -integer [dict keys $chains]] {
 # TIE CLEAN-UP
 foreach name [dict keys $old_nets] {
   set net [$block findNet $name]
-  set driver [driver_of $net]
+  set driver [net_driver $net]
   if {[llength [$net getITerms]] != 1 || [llength [$net getBTerms]] != 0 || $driver eq "NULL"} {
     continue
   }
