@@ -12,15 +12,16 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 
 # REPAIR
-# The tree and the global-route stage repair hold with 15 ps in hand. The
-# extraction then takes up to 24.4 ps off the hold slack that the global-route
+# The tree and the global-route stage repair hold with 13 ps in hand, the
+# smallest margin of a class below, so that no endpoint is buffered beyond its
+# class's margin before the repair by class. The extraction then takes up to 24.4 ps off the hold slack that the global-route
 # estimate gives at FF, up to 19.2 ps at the SRAM inputs and up to 12.3 ps on
 # scan hops inside one clock branch (release 1.2's database, make gap-report),
 # so hold is repaired once more after global routing by class, with 0.6 ps
 # over each class's largest gap (flow/scripts/grt_hold.tcl). The ECO on the
 # extracted database keeps 6 ps, the most that flat timing of the chip with
 # several copies of the block can take off the hold inside it.
-export HOLD_SLACK_MARGIN = 15
+export HOLD_SLACK_MARGIN = 13
 export GRT_HOLD_MARGIN = 25
 export GRT_HOLD_MARGIN_SRAM = 20
 export GRT_HOLD_MARGIN_BRANCH = 13

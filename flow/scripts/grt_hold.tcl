@@ -35,10 +35,15 @@ proc repair_hold_class { margin } {
 set branch_hops {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]] && [scan_hop_class $inst] in {leaf branch}} {
-    lappend branch_hops [$inst getName]
+    lappend branch_hops [string map {\\ {}} [$inst getName]]
   }
 }
+# The timer's names carry no escapes, and one not found would leave its hop in
+# the first class.
 set branch_cells [get_cells $branch_hops]
+if {[llength $branch_cells] != [llength $branch_hops]} {
+  utl::error FLW 990 "Found [llength $branch_cells] of [llength $branch_hops] scan hop cells in the timer."
+}
 
 # SRAM inputs
 set srams [get_cells -filter "ref_name == fakeram7_256x256" *]
