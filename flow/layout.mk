@@ -22,6 +22,12 @@ export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 # extracted database keeps 6 ps, the most that flat timing of the chip with
 # several copies of the block can take off the hold inside it.
 export HOLD_SLACK_MARGIN = 13
+# Hold repair may take the kit's delay cells (flow/scripts/post_cts.tcl). At
+# SS two HB4xp67 on a key input took 317 ps and left its setup at +65.8 ps on
+# the global-route estimate, so every repair keeps 110 ps of setup, which
+# leaves the sign-off aim of 100 ps the 4.6 ps that release 1.2 lost between
+# that estimate and the extraction and some ps more.
+export SETUP_SLACK_MARGIN = 110
 export GRT_HOLD_MARGIN = 25
 export GRT_HOLD_MARGIN_SRAM = 20
 export GRT_HOLD_MARGIN_BRANCH = 13

@@ -8,17 +8,20 @@
 # 0.6 ps over the largest gap of its class: GRT_HOLD_MARGIN in general,
 # GRT_HOLD_MARGIN_SRAM at the SRAM inputs and GRT_HOLD_MARGIN_BRANCH on scan
 # hops inside a branch. A class waits with its checks disabled until its own
-# repair. The repair runs in a session of its own on the saved global route:
-# inside the global-route stage it placed about 90 buffers a minute, here
-# about 500. The general margin at the tree stopped that repair with RSZ-0060,
-# stuck on one scan input that the placement estimate could not bring past
-# 5.5 ps, so it applies only here, and a repair that runs out of buffers
-# leaves what it has done.
+# repair. Like the tree's repair, it may take the kit's delay cells and keeps
+# SETUP_SLACK_MARGIN of setup.
+# The repair runs in a session of its own on the saved global route: inside
+# the global-route stage it placed about 90 buffers a minute, here about 500.
+# The general margin at the tree stopped that repair with RSZ-0060, stuck on
+# one scan input that the placement estimate could not bring past 5.5 ps, so
+# it applies only here, and a repair that runs out of buffers leaves what it
+# has done.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_1_grt.odb 5_1_grt.sdc
 source [file join [file dirname [info script]] dpl_window.tcl]
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
+unset_dont_use [get_lib_cells {HB?xp67_ASAP7_75t_*}]
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 estimate_parasitics -global_routing
@@ -26,7 +29,8 @@ estimate_parasitics -global_routing
 source [file join [file dirname [info script]] clock_branches.tcl]
 
 proc repair_hold_class { margin } {
-  if {[catch {repair_timing -hold -hold_margin $margin -max_buffer_percent 10 -verbose} message]} {
+  if {[catch {repair_timing -hold -hold_margin $margin -setup_margin $::env(SETUP_SLACK_MARGIN) \
+                -max_buffer_percent 10 -verbose} message]} {
     utl::warn FLW 985 "Hold repair at $margin ps stopped early: $message"
   }
 }

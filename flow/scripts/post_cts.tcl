@@ -173,6 +173,14 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
 
+# HOLD DELAY CELLS
+# The platform's don't-use list bars every cell of the 0.67 drive, the kit's
+# delay cells HB1xp67 to HB4xp67 among them. Hold repair may take them here and
+# after global routing, since one gives the delay of several BUFx2 on less
+# area. SETUP_SLACK_MARGIN keeps them off paths that they would take below
+# that setup slack.
+unset_dont_use [get_lib_cells {HB?xp67_ASAP7_75t_*}]
+
 # REPAIR
 repair_timing_helper
 detailed_placement
