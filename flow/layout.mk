@@ -24,10 +24,12 @@ export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export HOLD_SLACK_MARGIN = 13
 # Hold repair may take the kit's delay cells (flow/scripts/post_cts.tcl). At
 # SS two HB4xp67 on a key input took 317 ps and left its setup at +65.8 ps on
-# the global-route estimate, so every repair keeps 110 ps of setup, which
-# leaves the sign-off aim of 100 ps the 4.6 ps that release 1.2 lost between
-# that estimate and the extraction and some ps more.
-export SETUP_SLACK_MARGIN = 110
+# the global-route estimate, so every repair keeps SETUP_SLACK_MARGIN of setup
+# and repairs setup to it. The extraction then took 42 ps off the estimate on
+# the readback mux from the address register (address[1] to cmd_rdata[15],
+# +130.1 to +88.1 ps), whose nets fan out to 34 to 51 loads, so the margin is
+# 150 ps, which leaves the aim of 100 ps at sign-off 8 ps more.
+export SETUP_SLACK_MARGIN = 150
 export GRT_HOLD_MARGIN = 25
 export GRT_HOLD_MARGIN_SRAM = 20
 export GRT_HOLD_MARGIN_BRANCH = 13
