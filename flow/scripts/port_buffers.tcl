@@ -6,12 +6,17 @@
 # a buffer of its own. The buffers are marked do-not-touch, so that no repair
 # removes or moves them away from the pin, and so are the port nets, which
 # would otherwise take hold buffers ahead of them. Their output nets stay open
-# to repair.
+# to repair. global_connect skips do-not-touch cells, which left all 158
+# buffers without supply in a first run, so their supply pins are joined here.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set inset [expr {round(0.5 * $dbu)}]
 set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_$::env(PRIMARY_VT_TAG)]
+set supplies [dict create POWER [$block findNet VDD] GROUND [$block findNet VSS]]
+if {[dict get $supplies POWER] eq "NULL" || [dict get $supplies GROUND] eq "NULL"} {
+  utl::error FLW 948 "No VDD or VSS net to join the input buffers to."
+}
 set clock_ports {core_clk ring_clk}
 
 set moved 0
@@ -57,6 +62,12 @@ foreach bterm [$block getBTerms] {
   set y [expr {min(max($y - $height / 2, [$core yMin] + $inset), [$core yMax] - $inset - $height)}]
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
+  foreach iterm [$buffer getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {[dict exists $supplies $type]} {
+      $iterm connect [dict get $supplies $type]
+    }
+  }
   $buffer setDoNotTouch 1
   $net setDoNotTouch 1
 }
