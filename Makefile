@@ -406,7 +406,7 @@ check-views:
 # The check must fail on a slow model written with the port drivers in, on
 # the late slow model offered as the early one, on an early model edited away
 # from the late one, on slow models whose setup and hold tables are indexed
-# by the transition at the driver's input in place of the edge at the pin, on
+# by eight times the edge at the pin that they were measured at, on
 # the abstract as write_abstract_lef leaves it, and on the sign-off
 # constraints, which need the sign-off helper.
 VIEWS_FAULT := build/checks/views_fault
@@ -438,15 +438,15 @@ check-views-fault:
 	  > $(VIEWS_FAULT)/early_edited.log
 	grep -q "^FAIL slow early model differs from the late one" $(VIEWS_FAULT)/early_edited.log
 	grep -q "^FAIL slow early model .* above the late model" $(VIEWS_FAULT)/early_edited.log
-	mkdir -p $(VIEWS_FAULT)/driver_index
+	mkdir -p $(VIEWS_FAULT)/index_scaled
 	for model in acl_slice_slow acl_slice_slow_early; do \
-	  sed -f tests/cases/views_driver_index.sed $(VIEWS)/$$model.lib > $(VIEWS_FAULT)/driver_index/$$model.lib || exit 1; \
+	  sed -f tests/cases/views_index_scaled.sed $(VIEWS)/$$model.lib > $(VIEWS_FAULT)/index_scaled/$$model.lib || exit 1; \
 	done
-	! python3 scripts/check_views.py --views $(VIEWS_FAULT)/driver_index --flat $(VIEWS_FAULT)/check \
-	  --out $(VIEWS_FAULT)/check_driver_index --corners slow --parts liberty $(VIEWS_CHECK_ARGS) \
-	  > $(VIEWS_FAULT)/driver_index.log
-	grep -q "^FAIL slow hold ring_in_.* ps: model" $(VIEWS_FAULT)/driver_index.log
-	grep -q "^FAIL slow setup ring_in_.* ps: model" $(VIEWS_FAULT)/driver_index.log
+	! python3 scripts/check_views.py --views $(VIEWS_FAULT)/index_scaled --flat $(VIEWS_FAULT)/check \
+	  --out $(VIEWS_FAULT)/check_index_scaled --corners slow --parts liberty $(VIEWS_CHECK_ARGS) \
+	  > $(VIEWS_FAULT)/index_scaled.log
+	grep -q "^FAIL slow hold ring_in_.* ps: model" $(VIEWS_FAULT)/index_scaled.log
+	grep -q "^FAIL slow setup ring_in_.* ps: model" $(VIEWS_FAULT)/index_scaled.log
 	mkdir -p $(VIEWS_FAULT)/raw
 	cp $(VIEWS_FAULT)/work/acl_slice_raw.lef $(VIEWS_FAULT)/raw/acl_slice.lef
 	cp $(VIEWS_FAULT)/views/acl_slice_slow.lib constraints/interface.sdc $(VIEWS_FAULT)/raw/
