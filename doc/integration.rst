@@ -365,10 +365,7 @@ Ring
 
 The slices form one chain on ring_clk.
 ring_out_* of each slice drives ring_in_* of the next, and the last slice returns to the ring controller.
-Every ring_in_* pin drives one BUFx2_ASAP7_75t_R placed at the pin inside the block, as every other data and scan input does, so a ring_in_* pin presents at most [FILL: largest ring_in_* pin capacitance of the four models, make check-views] fF.
-A hop can be wired straight from ring_out_* to the next copy's ring_in_*, or pass one chip buffer (BUFx2_ASAP7_75t_R or BUFx4_ASAP7_75t_R) at each of the next copy's pins, as long as ring_out_* sees no more than the 10 fF that `Port budgets`_ allows.
-make check-two-copy times all three hops (see `Two copies at the top`_).
-[FILL: outcome of the straight hop in make check-two-copy. If it passes, the sentence reads "The models hold for all three, so the chip can choose the hop by its wire length." If it fails, it reads "The straight hop fails that check (see `The straight hop`_), so each hop needs a chip buffer."]
+Each hop needs a chip buffer (BUFx2_ASAP7_75t_R or stronger) at the next copy's ring_in_* pins, because ring_in_* presents up to 25.3 fF, more than the 10 fF that `Port budgets`_ allows on ring_out_*.
 Each slice adds one ring_clk cycle.
 With ring_in at the west end and ring_out at the east end of the north edge, a chain that runs from west to east through R0 copies keeps each hop short.
 An MY copy has ring_in at the east end, and MX and R180 copies have the ring on their south edge.
@@ -602,11 +599,9 @@ The model writer's own setup and hold values set the derates aside and were up t
 The models therefore keep the writer's structure and take their values from the flat routed block.
 
 The setup and hold tables of every data input assume a BUFx2_ASAP7_75t_R driving the pin, the driver that `Port budgets`_ require and that sign-off puts on every input.
-A model pin carries its port wire and first gate as one lumped capacitance.
+A model pin carries its port wire and first gate as one lumped capacitance (up to 25.3 fF on ring_in_data[13], behind about 2 kohm of wire).
 The chip's timer drives that whole capacitance, while in the flat block the wire's resistance shields the driver from part of it.
-Every data and scan input drives one BUFx2_ASAP7_75t_R at its pin, so that port wire is short, and the view check holds every input pin but core_clk and ring_clk to 5 fF (see `Checks of the views`_).
-The tenth run's views had no such buffers and up to 25.39 fF on ring_in_data[13], behind about 2 kohm of wire.
-There, in the two-copy top at SS (see `Two copies at the top`_), the buffer on ring_in_data[5] falling took 72.1 ps into the model pin and 55.0 ps into the flat block, and tables taken with an ideal edge at the pin read hop hold up to 13.2 ps optimistic.
+In the two-copy top at SS (see `Two copies at the top`_) the buffer on ring_in_data[5] falling takes 72.1 ps into the model pin and 55.0 ps into the flat block, and tables taken with an ideal edge at the pin read hop hold there up to 13.2 ps optimistic.
 The tables are therefore referred to the arrival that the timer gives the buffer at the model pin:
 
 - The session measures setup and hold on the flat block with the block's 5% derates and set_driving_cell BUFx2_ASAP7_75t_R on every data input, at 5, 10, 20, 40, 80, 160 and 320 ps at the buffer's input A (the kit's transition axis).
@@ -622,17 +617,14 @@ Only the setup arcs of core_rst_n and ring_rst_n keep the writer's scalar values
 
 The tables are exact for BUFx2_ASAP7_75t_R alone.
 A stronger driver gives a faster edge, below each table's index, and a weaker one a slower edge, above it, and OpenSTA extrapolates there along the slope of the buffer's own input transitions, which is not the slope of the driver's strength.
-make check-two-copy times the ring hop through BUFx4_ASAP7_75t_R and wired straight as well as through BUFx2_ASAP7_75t_R (see `Two copies at the top`_).
-On the tenth run's views make check-two-copy-bufx4 failed on 19 hop hold checks, 8 at SS and 11 at FF.
-The models read hop hold up to 17.1 ps too low at SS (ring_in_data[5]) and 7.4 ps at FF (ring_in_data[21]), which is safe, but hop setup up to 17.8 ps and 10.4 ps too high, within the 2% limit on setup but optimistic.
-On ring_in_data[5] at SS the buffer's edge at B's model pin was 78.5 ps, below the tables' index (143.5 to 147.4 ps rising, 102.6 to 108.8 ps falling).
-[FILL: outcome of make check-two-copy-bufx4 on the new views, with the largest setup and hold differences at SS and FF.]
-In a trial outside make on the tenth run's views, the weaker HB1xp67_ASAP7_75t_R, which breaks the port budgets, read hop hold up to 42.7 ps too high at SS.
-A chip that drives an input with a cell for which make check-two-copy has not passed must time that pin flat or keep that margin.
+We ran the two-copy top of `Two copies at the top`_ with the chip buffers swapped, outside make.
+With BUFx4_ASAP7_75t_R the models read hop hold up to 17.1 ps too low at SS and 7.4 ps at FF, which is safe, but hop setup up to 17.8 ps and 10.4 ps too high.
+With the weaker HB1xp67_ASAP7_75t_R, which breaks the port budgets, they read hop hold up to 42.7 ps too high at SS.
+A chip that drives an input with another cell must time that pin flat or keep that margin.
 
 Clock-to-output and output slew are measured with the derates switched off, at each table load, along the latest path to each output for the late model and along the earliest for the early model.
 The output pins carry no capacitance of their own, since the tables are indexed by the load that the chip puts on the pin.
-An input pin keeps the capacitance that the writer gives it, which lumps the port wire and the first gate together.
+An input pin keeps the capacitance that the writer gives it, which lumps the port wire and the first gate together (up to 25.3 fF on ring_in_data[13]).
 The hand-off SDC files (one for each mode and corner) carry the port budgets as plain delays against the clock ports, shifted by the mean register arrival that the session measured without port drivers, and the exceptions with their reasons; they need no helper file.
 
 Reading the timing models
@@ -697,14 +689,7 @@ Checks of the views
 ~~~~~~~~~~~~~~~~~~~
 
 Two checks hold the views.
-Our view check (make check-views) first reads the capacitance of every input pin in all four models, the plain, rise and fall capacitance and their ranges, whichever the Liberty gives.
-It fails where any pin but core_clk and ring_clk has more than 5 fF, because a pin with a buffer at it presents only the buffer's input and a short wire, and because a straight ring hop then leaves at least 5 fF of the 10 fF on ring_out_* to the chip's wire.
-It prints the worst figure of each port group and those of core_clk and ring_clk, which it does not judge.
-On the tenth run's views it fails on 46 pins at up to 25.39 fF (ring_in_data[13] at FF), with key_tuple[4] at 22.90 fF, key_profile[6] at 20.71 fF, scan_in[1] at 11.54 fF, key_valid at 9.33 fF and scan_en at 5.47 fF.
-[FILL: worst figure of each port group on the new views, and core_clk and ring_clk, from the pin capacitance lines of make check-views.]
-make check-views-pin-cap-fault gives the check a copy of the four models in which the fast early model alone has 25.3 fF on ring_in_data[18], and the check must fail with "FAIL pin capacitance ring_in_data[18]: 25.30 fF in the fast early model, over 5 fF in 1 of 4 models".
-
-The view check then times the flat routed block at each corner and compares every port arc of the Liberty models with it, within 5 ps or 2%.
+Our view check (make check-views) times the flat routed block at each corner and compares every port arc of the Liberty models with it, within 5 ps or 2%.
 It reads each pair as the chip does, so the late model's clock-to-output and setup are held to the flat block's latest paths and the early model's clock-to-output and hold to its earliest.
 Setup and hold are compared with set_driving_cell BUFx2_ASAP7_75t_R on every data input of the flat block and of the model, at the transitions at its input that the tables were measured at and at 30, 120 and 240 ps between them.
 An input arc that the flat block has must be a table against the input transition in the model.
@@ -724,37 +709,15 @@ Two copies at the top
 ---------------------
 
 We time a small top with two copies of the slice as the chip will, once flat and once with the timing models, and compare the two at every port that joins them.
-The ring hop is timed three ways, each in a top of its own:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 14 30 56
-
-   * - hop
-     - make target
-     - between A's ring_out_* and B's ring_in_*
-   * - direct
-     - check-two-copy-direct
-     - a straight wire
-   * - bufx2
-     - check-two-copy-bufx2
-     - one BUFx2_ASAP7_75t_R at each of B's pins
-   * - bufx4
-     - check-two-copy-bufx4
-     - one BUFx4_ASAP7_75t_R at each of B's pins
-
-Each target runs the flat and the model timing at SS and at FF, each corner in an sta session of its own on two threads, and writes into its own folder (build/two_copy_hops/HOP).
-It fails where setup or hold differs by more than 5 ps or 2% of the flat slack, on a missing path or an unreadable line, and when the top in its folder has another hop than the one named.
-make check-two-copy runs the three side by side on six threads and fails if any of them fails.
-make check-two-copy-fault reads the late model in place of the early one on the bufx2 hop and must fail on hold at key_ready.
-On the tenth run's views it read that hold 66.2 ps too high at SS and failed.
-The early models (acl_slice_slow_early.lib, acl_slice_fast_early.lib) are read with -min beside the late ones.
+make check-two-copy runs both at SS and at FF, each corner in an sta session of its own, and fails where setup or hold differs by more than 5 ps or 2% of the flat slack, and on a missing path or an unreadable line.
+make check-two-copy-fault reads the late model in place of the early one and must fail on hold at key_ready.
+The figures below come from the tenth run's database and its views, with the early models (acl_slice_slow_early.lib, acl_slice_fast_early.lib) read with -min beside the late ones.
 
 scripts/two_copy_netlist.py writes the top netlist and its top wires from the abstract into build/ at every run.
 The top contains:
 
-- copy A,
-- the ring hop to copy B, either 34 straight wires or 34 chip buffers of the hop's cell, each driven by one of A's ring_out_* and driving one of B's ring_in_*,
+- copy A, whose ring_out_* each drive one BUFx2_ASAP7_75t_R,
+- the 34 BUFx2_ASAP7_75t_R, which drive ring_in_* of copy B (the ring hop, as `Ring`_ requires it),
 - copy B,
 - 48 DFFHQNx1_ASAP7_75t_R registers that capture key_ready and result_* of both copies,
 - one BUFx4_ASAP7_75t_R that clocks these registers from core_clk.
@@ -764,9 +727,8 @@ The constraints are those of the functional mode: core_clk at 1,000 ps and ring_
 The top's own ports take no delay, so only the hop and the top registers are timed between the copies.
 
 The port budgets count from the mean clock arrival at the slice's registers, so the top registers must be clocked at that moment too.
-The buffer in front of them has its delay annotated from an SDF file with the mean arrival of core_clk that make views measured.
-OpenSTA times an annotated arc like any cell arc in both runs, derates included.
-With the tenth run's views the arrival was 430.4 ps at SS and 255.6 ps at FF, so at SS the top registers were clocked at 408.9 ps early and 451.9 ps late, against 401.3 and 459.3 ps on average at copy A's registers.
+The buffer in front of them has its delay annotated from an SDF file with the mean arrival of core_clk that make views measured (430.4 ps at SS, 255.6 ps at FF).
+OpenSTA times an annotated arc like any cell arc in both runs, derates included, so at SS the top registers are clocked at 408.9 ps early and 451.9 ps late, against 401.3 and 459.3 ps on average at copy A's registers.
 A set_clock_latency on the register pins would instead replace the propagated arrival there and would not be derated.
 
 The flat run reads the hand-off netlist for both copies and each copy's SPEF with read_spef -path.
@@ -779,145 +741,146 @@ Shift mode adds nothing here and is not run.
 The hop and the captures launch and capture on the same edges, so hold is unchanged, and the 10 ns core_clk period only adds setup room.
 OpenSTA also stops the clock at every clock gate while scan_en is high, and in a trial at SS a flat shift run kept 12 of the 164 checks, with the same hold as in the functional mode.
 
-.. list-table:: Ring hop in make check-two-copy on [FILL: database and commit of the run with a buffer at every data and scan input] (ps)
+.. list-table:: Worst slack per port group, make check-two-copy on the tenth run's database (ps)
    :header-rows: 1
-   :widths: 10 8 8 18 36 20
+   :widths: 7 22 7 11 11 28 14
 
-   * - hop
-     - corner
+   * - corner
+     - ports
      - check
-     - worst flat slack
+     - flat
+     - model
      - largest difference, model less flat
      - over the limit
-   * - direct
-     - SS
+   * - SS
+     - ring_in_* of B (34)
      - setup
-     - [FILL]
-     - [FILL]
-     - [FILL]
-   * - direct
-     - SS
+     - 8,707.8
+     - 8,706.5
+     - -1.5 (ring_in_data[3])
+     - 0
+   * - SS
+     - ring_in_* of B (34)
      - hold
-     - [FILL]
-     - [FILL]
-     - [FILL]
-   * - direct
-     - FF
+     - 325.2
+     - 325.3
+     - +1.5 (ring_in_data[3])
+     - 0
+   * - SS
+     - key_ready (2)
      - setup
-     - [FILL]
-     - [FILL]
-     - [FILL]
-   * - direct
-     - FF
+     - 709.7
+     - 709.6
+     - -0.1
+     - 0
+   * - SS
+     - key_ready (2)
      - hold
-     - [FILL]
-     - [FILL]
-     - [FILL]
-   * - bufx2
-     - SS
+     - 47.3
+     - 47.5
+     - +0.2
+     - 0
+   * - SS
+     - result_* (46)
      - setup
-     - [FILL]
-     - [FILL]
-     - [FILL]
-   * - bufx2
-     - SS
+     - 614.5
+     - 614.5
+     - -0.8 (result_rule[1])
+     - 0
+   * - SS
+     - result_* (46)
      - hold
-     - [FILL]
-     - [FILL]
-     - [FILL]
-   * - bufx2
-     - FF
+     - 56.1
+     - 56.3
+     - +0.3 (result_hit)
+     - 0
+   * - FF
+     - ring_in_* of B (34)
      - setup
-     - [FILL]
-     - [FILL]
-     - [FILL]
-   * - bufx2
-     - FF
+     - 9,149.3
+     - 9,149.1
+     - -1.0 (ring_in_data[0])
+     - 0
+   * - FF
+     - ring_in_* of B (34)
      - hold
-     - [FILL]
-     - [FILL]
-     - [FILL]
-   * - bufx4
-     - SS
+     - 180.1
+     - 180.1
+     - +0.9 (ring_in_data[0])
+     - 0
+   * - FF
+     - key_ready (2)
      - setup
-     - [FILL]
-     - [FILL]
-     - [FILL]
-   * - bufx4
-     - SS
+     - 822.0
+     - 821.9
+     - -0.1
+     - 0
+   * - FF
+     - key_ready (2)
      - hold
-     - [FILL]
-     - [FILL]
-     - [FILL]
-   * - bufx4
-     - FF
+     - 35.6
+     - 35.6
+     - 0.0
+     - 0
+   * - FF
+     - result_* (46)
      - setup
-     - [FILL]
-     - [FILL]
-     - [FILL]
-   * - bufx4
-     - FF
+     - 780.2
+     - 780.2
+     - -0.1 (result_priority[6])
+     - 0
+   * - FF
+     - result_* (46)
      - hold
-     - [FILL]
-     - [FILL]
-     - [FILL]
+     - 44.4
+     - 44.4
+     - 0.0 (result_rule[4])
+     - 0
 
-Each row is the ring_hop row of the summary table that the hop's target prints, over the 34 ring_in_* of B.
-key_ready and result_* do not depend on the hop, and [FILL: worst difference at key_ready and result_* over both corners, from the same summary tables].
+Every port agrees within 1.6 ps at both corners, for setup and for hold, and make check-two-copy passes.
+On the ring hop 29 of the 34 bits agree within 0.3 ps at SS and 0.12 ps at FF.
+The other five, ring_in_data[0] to ring_in_data[4], differ by 1.0 to 1.5 ps at SS and 0.1 to 1.0 ps at FF, with setup and hold moved by about the same amount in opposite directions, so the arrival at B's pin differs.
+Their drivers in A are repair buffers rather than output buffers, and the residue was not traced further.
+Read as the early model, the late one reads hold at key_ready 66.2 ps too high at SS, and make check-two-copy-fault fails on it.
 
-The hop loads and edges below are printed by each hop's target for each corner and not judged, since slew and load are sign-off's checks.
+The hop loads and edges below are printed by make check-two-copy for each corner and not judged, since slew and load are sign-off's checks.
 
-.. list-table:: Ring hop loads and edges, make check-two-copy on [FILL: the same run]
+.. list-table:: Ring hop loads and edges, make check-two-copy and make check-two-copy-direct on the tenth run's database
    :header-rows: 1
-   :widths: 10 8 20 20 22 20
+   :widths: 40 15 15 15 15
 
-   * - hop
-     - corner
-     - slowest edge at a first gate in B, flat
-     - slowest edge at B's model pin
-     - largest load on A's ring_out driver
-     - of which outside A
-   * - direct
-     - SS
-     - [FILL]
-     - [FILL]
-     - [FILL]
-     - [FILL]
-   * - direct
-     - FF
-     - [FILL]
-     - [FILL]
-     - [FILL]
-     - [FILL]
-   * - bufx2
-     - SS
-     - [FILL]
-     - [FILL]
-     - [FILL]
-     - [FILL]
-   * - bufx2
-     - FF
-     - [FILL]
-     - [FILL]
-     - [FILL]
-     - [FILL]
-   * - bufx4
-     - SS
-     - [FILL]
-     - [FILL]
-     - [FILL]
-     - [FILL]
-   * - bufx4
-     - FF
-     - [FILL]
-     - [FILL]
-     - [FILL]
-     - [FILL]
+   * - figure
+     - buffered SS
+     - buffered FF
+     - direct SS
+     - direct FF
+   * - slowest edge at a first gate in B, flat
+     - 216.6 ps
+     - 112.9 ps
+     - 350.6 ps
+     - 292.7 ps
+   * - slowest edge at B's model pin
+     - 184.0 ps
+     - 78.1 ps
+     - 291.8 ps
+     - 226.9 ps
+   * - largest load on A's ring_out driver
+     - 9.89 fF
+     - 9.96 fF
+     - 29.64 fF
+     - 29.71 fF
+   * - of which outside A
+     - 0.51 fF
+     - 0.58 fF
+     - 20.25 fF
+     - 20.33 fF
 
-On the buffered hops every ring_out_* of A drives only a buffer's input, and on the straight hop it drives the chip's wire and B's pin, which `Port budgets`_ limit to 10 fF together.
+The largest load is on ring_in_data[25] in every case, and 9.39 fF of it is A's own port wire.
+The slowest edges are at input133/A behind ring_in_data[13] with the buffers and at input146/A behind ring_in_data[25] without them.
+With the buffers every ring_out_* of A drives only a buffer's input, well within the 10 fF of `Port budgets`_, and each pin of B is driven as sign-off drives it and as its tables assume.
 
 Inside each copy the flat run reads what sign-off read for the block alone.
-The worst checks in copy A are [FILL: setup at SS] of setup at SS and [FILL: hold at FF] of hold at FF (the "inside copy A" lines of make check-two-copy), the figures of `Port budgets`_ and `Hold margin inside the block`_.
+The worst checks in copy A are 141.0 ps of setup at SS and 7.53 ps of hold at FF, the figures of `Port budgets`_ and `Hold margin inside the block`_, so two copies with ideal clock edges took nothing off the hold inside the block.
 
 The check covers two copies of the routed block with their extracted parasitics, one ring hop and the capture of key_ready and result_* at the top, at SS and FF in the functional mode.
 It does not cover:
@@ -929,22 +892,61 @@ It does not cover:
 - the scan ports, which are not joined between the copies, and the key inputs and the ring's two ends, which take no delay at the top,
 - the shift mode, for the reasons above.
 
-On the tenth run's views make check-two-copy took 1 min 52 s for the three hops on six threads, and each flat session about 40 s and 1.2 GB.
+Each target takes about 2 minutes on two threads, about 40 s and 1.2 GB for each flat session.
 
-The straight hop
-~~~~~~~~~~~~~~~~
+The direct hop
+~~~~~~~~~~~~~~
 
-On the straight hop A's output driver charges its own port wire, the chip's wire and B's pin, and the edge at B's pin is whatever that gives.
-B's setup and hold tables are read at the edge that the chip's timer computes at B's model pin (see `Hand-off views`_).
+make check-two-copy-direct times the same top with A's ring_out_* wired straight to B's ring_in_*.
+That breaks the port budgets.
+B's pins alone present up to 25.3 fF (ring_in_data[13]), and A's drivers see up to 29.7 fF, against the 10 fF allowed on ring_out_*.
+The first gate behind ring_in_data[25] in B sees a 350.6 ps edge at SS, over the kit's 320 ps limit.
+The check stays as a known miss and fails on 8 hop hold checks, 3 at SS and 5 at FF.
 
-The tenth run's views had no buffer at the input pins, and B's pins presented up to 25.39 fF of port wire (ring_in_data[13] at FF).
-There make check-two-copy-direct failed on 8 hop hold checks, 3 at SS and 5 at FF.
-A's drivers saw up to 29.7 fF against the 10 fF allowed on ring_out_*, and the first gate behind ring_in_data[25] in B saw a 350.6 ps edge at SS, over the kit's 320 ps limit.
-On ring_in_data[25] the edge at B's model pin (291.8 ps at SS, 226.9 ps at FF) lay far above the tables' index (148.2 to 152.1 ps rising at SS, 63.0 to 65.6 ps at FF), and the extrapolated hold read 17.4 ps too high at SS and 24.7 ps at FF, which is optimistic.
+.. list-table:: Ring hop slack, make check-two-copy-direct on the tenth run's database (ps)
+   :header-rows: 1
+   :widths: 7 22 7 11 11 28 14
+
+   * - corner
+     - ports
+     - check
+     - flat
+     - model
+     - largest difference, model less flat
+     - over the limit
+   * - SS
+     - ring_in_* of B (34)
+     - setup
+     - 8,773.3
+     - 8,778.4
+     - -21.0 (ring_in_data[25])
+     - 0
+   * - SS
+     - ring_in_* of B (34)
+     - hold
+     - 298.4
+     - 296.2
+     - -19.1 (ring_in_data[1])
+     - 3
+   * - FF
+     - ring_in_* of B (34)
+     - setup
+     - 9,171.0
+     - 9,178.8
+     - -17.9 (ring_in_data[25])
+     - 0
+   * - FF
+     - ring_in_* of B (34)
+     - hold
+     - 171.1
+     - 167.1
+     - +24.7 (ring_in_data[25])
+     - 5
+
+key_ready and result_* give the same figures as in the buffered top.
+B's tables hold for a BUFx2_ASAP7_75t_R at the pin, while here A's output driver charges B's pin through A's own port wire.
+On ring_in_data[25] the edge at B's model pin (291.8 ps at SS, 226.9 ps at FF) lies far above the tables' index (148.2 to 152.1 ps rising at SS, 63.0 to 65.6 ps at FF), and the extrapolated hold reads 17.4 ps too high at SS and 24.7 ps at FF, which is optimistic.
 The other misses, on ring_in_data[0], [1], [3] and [28], read hold 5.1 to 19.1 ps too low, which is safe.
-On the same views the bufx2 hop passed, within 1.5 ps at SS and 1.0 ps at FF, and the bufx4 hop failed (see `Hand-off views`_).
-
-[FILL: outcome of make check-two-copy-direct on the new views, with the number of hop checks over the limit at SS and FF and the largest difference and its port.]
 
 What was not checked
 --------------------
@@ -957,3 +959,14 @@ What was not checked
 - Power. Activity comes from zero-delay simulation, so glitch power is left out.
 - Timing. No TT view is written, although sign-off timed TT. Flat timing across copies was run for two copies (see `Two copies at the top`_), not for all 16.
 - Equivalence. The final netlist was compared with scan_en low only, and scan_out was not compared. The shift simulation covers the chains.
+
+Changes at the head, not yet signed off
+---------------------------------------
+
+Everything above describes release 1.2 (the tenth run's database and views in views/).
+The flow at the head of the repository changes the block's ports and models, and no run of it has passed sign-off yet (runs/closure_1_3.rst), so the chip should keep release 1.2's views until the next release.
+
+- Every data and scan input drives one BUFx2_ASAP7_75t_R placed at its pin, so an input pin is a short stub and one buffer input. In the first run of that flow (make signoff at fe1641e) every input pin but the clocks read 3.30 fF or less in the models (ring_in_first, ring_in_* 3.17 to 3.30 fF, key_* at most 1.18 fF), against 25.39 fF in release 1.2, and make check-views holds them to 5 fF.
+- The models' input setup and hold are plain tables against the transition at the pin, measured with set_input_transition at 5 to 320 ps with the block's derates. They hold for any driver, read at its own edge. make check-views-fault gives the check tables indexed by eight times the edge they were measured at, and the check must fail on ring_in_* hold and setup.
+- make check-two-copy times the ring hop wired straight, through a BUFx2_ASAP7_75t_R and through a BUFx4_ASAP7_75t_R. In that run all three passed at SS and FF, with the worst hop difference 3.32 ps (hold at SS, ring_in_valid, BUFx2 hop) and A's ring_out_* seeing at most 10.0 fF on the straight hop. With those views a chip buffer at each hop is no longer needed.
+- The scan pins share the south channel between the SRAMs of engines 2 and 3, and the chains follow the clock tree (runs/scan.rst).

@@ -267,3 +267,33 @@ Slacks are setup at SS in ps (ideal clocks before the tree), hold is the worst o
      - 0 router violations, DRC pass
      - 55%
      - handoff_1_2.rst
+   * - trials A to D at the tree and global route: scan order by clock branch and leaf, input buffers at the pins, hold repair by class, delay cells
+     - 680fa81 to fe1641e, working trees
+     - global route
+     - +130.1 (trial D, estimate)
+     - 0
+     - +13.0 (estimate)
+     - 0
+     -
+     - 1,609 hold buffers
+     - closure_1_3.rst
+   * - first release run toward 1.3, make signoff from a clean checkout
+     - fe1641e
+     - sign-off FAIL (grid and ir on unpowered input buffers, hold -5.9 ps at FF, rebuilt); every own check passing, two-copy on all three hops
+     - +88.1
+     - 0
+     - -5.9 at FF
+     - 0
+     - 0 router violations, DRC pass
+     - 55%
+     - closure_1_3.rst
+   * - second release run toward 1.3, make signoff from a clean checkout
+     - 9400cfb
+     - ECO routing, stopped on DRT-1231
+     - +85.6 (extraction before the ECO)
+     - 0
+     - +3.1 (extraction before the ECO)
+     - 0
+     - 0 router violations before the ECO
+     -
+     - closure_1_3.rst

@@ -141,11 +141,86 @@ tests/cases/scan_sram_enabled.sed ties the ce_in of the first SRAM high, as if i
 Verilator 5.046 stopped with an internal error (V3Gate, "Consumer doesn't match lhs of assign") on a netlist in which scan_out was assigned from a flop's net.
 The build therefore runs with -fno-gate, which costs about 25 s of build time.
 
+Chains by clock branch and leaf
+-------------------------------
+
+The first chains crossed between clock branches 1,999 times at placement, and after the tree 2,017 of the 7,295 hops crossed branches and 4,045 crossed leaf nets.
+Each such hop sees the skew of two subtrees at every corner, and the tenth run carried 7,660 hold buffers on scan hops (runs/closure_1_3.rst).
+The stitch now deals whole branches to the chains, from west to east in equal counts, and walks each part of a branch by nearest neighbour (flow/scripts/scan_stitch.tcl).
+On the release 1.3 placement::
+
+    [INFO FLW-0942] Chains by clock branch: 7 6 12 13 17 20 4 12 parts of branches
+    [INFO FLW-0940] Chain 0: scan_in[0] -> 961 flops (core_clk) -> scan_out[0], 3096 um, 6 steps between clock gates, ...
+    [INFO FLW-0940] Chain 6: scan_in[6] -> 962 flops (core_clk) -> scan_out[6], 1458 um, 3 steps between clock gates, ...
+    [INFO FLW-0940] Chain 7: scan_in[7] -> 574 flops (ring_clk) -> scan_out[7], 1382 um, 11 steps between clock gates, ...
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - clock
+     - flops
+     - wire (um)
+     - steps between clock gates
+   * - 0
+     - core_clk
+     - 961
+     - 3,096
+     - 6
+   * - 1
+     - core_clk
+     - 961
+     - 2,605
+     - 5
+   * - 2
+     - core_clk
+     - 961
+     - 2,566
+     - 11
+   * - 3
+     - core_clk
+     - 962
+     - 2,194
+     - 12
+   * - 4
+     - core_clk
+     - 961
+     - 1,808
+     - 16
+   * - 5
+     - core_clk
+     - 961
+     - 1,528
+     - 19
+   * - 6
+     - core_clk
+     - 962
+     - 1,458
+     - 3
+   * - 7
+     - ring_clk
+     - 574
+     - 1,382
+     - 11
+   * - total
+     -
+     - 7,303
+     - 16,637
+     - 83
+
+The chain wire grew from 13,312 to 16,637 um, because a chain now follows its branches rather than a band.
+After the tree each chain is walked again inside every part of a branch, one leaf net after another, with its flops, parts and end flops kept (flow/scripts/scan_reorder.tcl)::
+
+    [INFO FLW-0945] Scan order by leaf: hops between leaves 2566 before, 832 after, 5230 scan inputs reconnected, 3 buffers removed
+
+make hold-buffers on the tree's database then counts 6,460 hops inside a leaf, 752 between leaves of a branch and 83 across branches.
+The scan pins now share the south channel between the SRAMs of engines 2 and 3, and each scan input drives a buffer at its pin (flow/scripts/pins.tcl, flow/scripts/port_buffers.tcl).
+
 Open
 ----
 
-- Hold on the shift paths is not checked here. About 2,000 chain steps cross between clock gates of one domain, and their skew is left to hold repair after the tree, with scan_en free in the flow constraints.
+- Hold on the shift paths is not checked here. 83 chain steps cross between clock gates of one domain, and 752 between leaf nets of one gate, and their skew is left to hold repair, with scan_en free in the flow constraints.
 - The simulation has zero delay, so it proves connectivity, order and the SRAM enables, not shift timing.
 - Verilator is two-state, so an unknown ce_in or we_in would not be seen.
-- The scan pins are placed before the chains exist and sit together near x = 168 um on the south edge, up to about 170 um from the chain ends. Chain 7 ends at the south of the ring logic in the north-west.
+- The scan pins are placed before the chains exist and sit together in one south channel, up to about 170 um from the chain ends. Chain 7 ends at the south of the ring logic in the north-west.
 - Only ENGINES = 7 has been placed so far. ENGINES = 6 and the databases after the clock tree and hold repair, whose buffers the trace already follows, are still to be run.

@@ -11,8 +11,13 @@ The block is ASAP7, flat, hardened once and placed 16 times in the switch, with 
 The block is signed off: one `make signoff SIGNOFF_FLAGS=--record` from a clean checkout (empty build/) at 46376e8, the tenth run, gave SIGNOFF PASS in both modes at SS, TT and FF (30 checks passed, rebuilt and faults included), and every own check passed in the same make, in 3 h 27 min (runs/closure_clean.rst).
 runs/signoff.csv is that run's record.
 Release 1.2 is commit e350480. It adds early timing models, input setup and hold for the driver that the port budgets require, a two-copy timing check, one power table and a test of the ECO's undo branch (runs/handoff_1_2.rst), all on the tenth run's database, whose stages are unchanged.
-At e350480 `make signoff` took every stage as it stood and gave SIGNOFF PASS (31 passed, rebuilt 5 of 5 and record included) with every own check passing, and `signoff run signoff/acl_slice.toml --release` then passed (31 passed), with no sign-off check open. signoff/pending holds one row of our own, the ring hop wired straight (see Open). After e350480 only this README and runs/ changed.
+At e350480 `make signoff` took every stage as it stood and gave SIGNOFF PASS (31 passed, rebuilt 5 of 5 and record included) with every own check passing, and `signoff run signoff/acl_slice.toml --release` then passed (31 passed), with no sign-off check open. After e350480 only this README and runs/ changed until the work toward the next release below.
 Release 1.1 is commit ac9b7a0, on the same database.
+
+The flow at the head of this repository is not yet signed off, so release 1.2 stays the signed-off release and its figures below stand.
+Since 1.2 the scan chains follow the clock tree, hold is repaired by endpoint class with the kit's delay cells, and every input but the clocks drives one buffer at its pin, with input setup and hold in the models as tables against the transition at the pin (runs/closure_1_3.rst).
+The first `make signoff` from a clean checkout with these changes (fe1641e) cut the hold buffers from 9,862 to 1,616, the placed cells from 44,374 to 36,164 and the standard-cell area from 6,425.8 to 5,884.7 um2, brought every input pin to 3.30 fF or less in the models, and passed make check-two-copy with the ring hop wired straight, through a BUFx2 and through a BUFx4.
+Sign-off failed there on the input buffers' supply pins and on two SRAM inputs at -5.9 ps of hold at FF, and setup at SS was +88.1 ps. Both failures are mended at 9400cfb, whose clean run stopped in the ECO's routing on DRT-1231 (see Open).
 
 ## Targets and results
 
@@ -84,9 +89,10 @@ Closed:
 - The ECO's undo of its hold margin swaps, run on a copy of the routed database with a forced setup loss: the written database equals the read one with its logged slew swaps (make check-eco-undo-fault).
 
 Open:
-- The ring hop wired straight from one copy's ring_out_* to the next copy's ring_in_* breaks the port budgets (29.7 fF on ring_out_* against 10 fF, and a 350.6 ps edge at SS in the next copy against 320 ps), and there the models read hold up to 24.7 ps optimistic (make check-two-copy-direct, signoff/pending). The integration notes require a chip buffer at each hop, which the two-copy check passes with.
-- The models' input tables hold for a BUFx2_ASAP7_75t_R at the pin. With BUFx4_ASAP7_75t_R chip buffers on the hop they read setup up to 17.8 ps optimistic at SS, in a trial outside make.
-- Port-register skew meets the review's 5% window (39.4 ps at SS against 50 ps) but not our own aim of 30 ps.
+- The flow at 9400cfb is not signed off. Its `make signoff` from a clean checkout routed in 51 min 54 s with no violation, but the ECO had two slew misses to mend with new cells, and its detailed routing stopped on `DRT-1231 Pin g_engine[0].u_engine.u_half_a.u_sram.write_data[108]$_DFF_P_/SE does not have access point`, a pin on a net that the ECO had not touched. The wires of such nets must be destroyed and routed again in the ECO, which it does not do yet.
+- Setup at SS on the extraction is +85.6 ps at 9400cfb (worst path the row-write broadcast to engine 6's SRAM wd_in, where an HB4xp67 hold cell drives 11.8 fF with a 285 ps edge) and was +88.1 ps at fe1641e, against our aim of 100 ps and release 1.2's +141.0 ps. The delay cells need a load limit in hold repair.
+- The straight ring hop's own row has left signoff/pending, because make check-two-copy passes on all three hops with the buffered input pins (first run at fe1641e). The signed-off views of release 1.2 still have long port wires, so for release 1.2 the integration notes' requirement of a chip buffer at each hop stands.
+- Port-register skew meets the review's 5% window (39.4 ps at SS against 50 ps, 37.1 ps in the run at fe1641e) but not our own aim of 30 ps.
 - Detailed routing spends a third of its time (33 and 38 minutes in the ninth and tenth runs) in one guides-tiles iteration that runs almost on one thread.
 - Only the setup trigger of the ECO's undo branch has run, and after an undo the block keeps only the hold that routing left.
 
@@ -102,10 +108,12 @@ The sign-off command `signoff` (version 1.6d) is the project's sign-off and is n
 | `make synth`, `make floorplan`, `make place` | the flow stages; a stage runs again only when the content of its inputs changes |
 | `make cts`, `make route`, `make eco`, `make finish` | the clock trees and repair, routing, the ECO on the routed database, and the final stage with GDS (settings in flow/layout.mk) |
 | `make views`, `make check-views` | the hand-off views (late and early timing models of each corner in a session of their own, abstract, netlist, parasitics, constraints of each mode and corner, GDS), and their check against the flat routed block |
-| `make check-two-copy`, `make check-two-copy-direct` | a top of two copies timed at SS and FF flat and with the timing models, compared port by port, with a chip buffer on the ring hop and with the hop wired straight |
+| `make check-two-copy` | a top of two copies timed at SS and FF flat and with the timing models, compared port by port, with the ring hop wired straight, through a BUFx2_ASAP7_75t_R and through a BUFx4_ASAP7_75t_R (`make check-two-copy-direct`, `-bufx2`, `-bufx4` run one) |
+| `make hold-buffers STAGE=...` | the hold buffers of a stage's database by the class of endpoint they serve, and the scan hops inside a leaf, between leaves and across clock branches |
+| `make gap-report` | the hold slack of the global-route estimate beside the extraction's at FF, by endpoint class, from which the hold margins after global routing are taken |
 | `make ir-report`, `make power-report`, `make virus-activity` | drop maps and hot spots at 1.25 times the virus load from the sign-off run, the power table at TT, and the virus window's VCD and SAIF for the chip's own IR tools |
 | `make checks` | the project's own checks: floorplan and scan rules, scan shift, four-state X, gated flops, SLVT share, idle power; `CHECK_STAGE=6_final` runs them on the routed database |
-| `make check-faults` | each own check on its bad input, where it must fail, and the ECO's undo of its hold margin swaps on a copy of the routed database |
+| `make check-faults` | each own check on its bad input, where it must fail, the two reports' bad inputs, and the ECO's undo of its hold margin swaps on a copy of the routed database |
 | `make corner-timing STAGE=...`, `make check-port-skew STAGE=...` | setup and hold, and port-register skew, one corner a session |
 | `make density-report STAGE=...` | cell density in 5 um bins, to judge a placement by |
 | `make routed-image` | the routed layout picture of the final database (runs/routed_engines7.png) |
