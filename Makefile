@@ -5,6 +5,7 @@ CONFIG := signoff/acl_slice.toml
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk ENGINES=$(ENGINES)
 RESULTS := build/flow/results/asap7/acl_slice/engines$(ENGINES)
 STAMPS := build/stamps/engines$(ENGINES)
+LOGS := build/flow/logs/asap7/acl_slice/engines$(ENGINES)
 
 RTL := $(sort $(wildcard rtl/*.sv))
 FLOW_SCRIPTS := $(sort $(wildcard flow/scripts/*.tcl))
@@ -59,7 +60,7 @@ $(STAMPS)/place.done: $(STAMPS)/floorplan.done $(STAMPS)/place.inputs
 LAYOUT := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/layout.mk ENGINES=$(ENGINES)
 CTS_INPUTS := flow/layout.mk $(addprefix flow/scripts/,clock_tree.tcl post_cts.tcl scan_reorder.tcl clock_branches.tcl sram_hold_buffers.tcl)
 ROUTE_INPUTS := $(addprefix flow/scripts/,pre_global_route.tcl post_global_route.tcl grt_hold.tcl clock_branches.tcl clock_sink_buffers.tcl dpl_window.tcl)
-ECO_INPUTS := $(addprefix flow/scripts/,eco_extract.tcl eco.tcl clock_sink_buffers.tcl dpl_window.tcl)
+ECO_INPUTS := $(addprefix flow/scripts/,eco_extract.tcl eco.tcl eco_route_common.tcl eco_route.tcl eco_route_again.sh clock_sink_buffers.tcl dpl_window.tcl)
 FINISH_INPUTS := flow/scripts/mesh_rc.tcl
 
 $(STAMPS)/cts.done: $(STAMPS)/place.done $(STAMPS)/cts.inputs
@@ -84,7 +85,8 @@ $(STAMPS)/route.done: $(STAMPS)/cts.done $(STAMPS)/route.inputs
 
 $(STAMPS)/eco.done: $(STAMPS)/route.done $(STAMPS)/eco.inputs
 	$(LAYOUT) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
-	$(LAYOUT) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco NUM_CORES=$(ROUTE_CORES)
+	$(LAYOUT) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco NUM_CORES=$(ROUTE_CORES) \
+	  || flow/scripts/eco_route_again.sh $(RESULTS) $(LOGS) $(LAYOUT) NUM_CORES=$(ROUTE_CORES)
 	touch $@
 
 $(STAMPS)/finish.done: $(STAMPS)/eco.done $(STAMPS)/finish.inputs

@@ -4,10 +4,13 @@
 # finds there and the flow's estimates did not: the slew and capacitance
 # limits (repair_design) and hold at both corners (repair_timing -hold). Only
 # new and resized cells move; the nets whose pins changed lose their wires and
-# are routed again. Where nothing needs new cells, it keeps the hold margin by
-# threshold voltage alone. It writes 5_route.odb, which the final stage reads.
+# are routed again, and where that routing stops,
+# flow/scripts/eco_route_again.sh routes them again in sessions of their own.
+# Where nothing needs new cells, it keeps the hold margin by threshold voltage
+# alone. It writes 5_route.odb, which the final stage reads.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route_routed.odb 5_route.sdc
+file delete -force $::env(RESULTS_DIR)/5_4_eco_placed.odb
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
@@ -305,12 +308,8 @@ foreach net $touched {
   }
 }
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1
-if {![design_is_routed]} {
-  utl::error FLW 982 "ECO routing left unrouted nets."
-}
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+# The legalized database with its new guides is kept, so that routing can run
+# again from it in a session of its own (flow/scripts/eco_route.tcl).
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco_placed.odb
+source [file join [file dirname [info script]] eco_route_common.tcl]
+eco_detailed_route
