@@ -33,6 +33,7 @@ export SETUP_SLACK_MARGIN = 150
 export GRT_HOLD_MARGIN = 25
 export GRT_HOLD_MARGIN_SRAM = 20
 export GRT_HOLD_MARGIN_BRANCH = 13
+export GRT_HOLD_MAX_SLEW = 150
 export ECO_HOLD_MARGIN = 6
 # Sign-off found data pins up to 23% over the slew limit where the estimate had
 # met it, so slew and capacitance are repaired to 25% inside their limits.

@@ -186,7 +186,14 @@ if {[dict get $misses slew] > 0 && [dict get $misses slew] <= 20
       continue
     }
     set slvt [[ord::get_db] findMaster $slvt_name]
-    if {[barred_master $slvt_name] || $slvt eq "NULL" || [dict exists $swapped [$inst getName]]} {
+    # As in the hold margin swaps, a flavour of a barred cell is taken and a
+    # barred flavour of a free cell is not. Hold repair's delay cells
+    # (HB?xp67) are barred by the don't-use list and have the weakest drive:
+    # on the second release 1.3 run's extraction an HB4xp67 drove 11.8 fF
+    # with a 285 ps edge at SS. Their SLVT flavour was refused before, which
+    # left a slew miss behind such a cell to the repair with new cells.
+    if {([barred_master $slvt_name] && ![barred_master $master_name]) || $slvt eq "NULL"
+        || [dict exists $swapped [$inst getName]]} {
       continue
     }
     $inst swapMaster $slvt

@@ -60,6 +60,22 @@ foreach pin [get_pins -of_objects [lindex $srams 0] -filter "direction == input"
 }
 utl::info FLW 988 "Hold classes: [llength $branch_hops] scan hops inside a branch, [llength $sram_inputs] inputs on each of [llength $srams] SRAMs"
 
+# DELAY CELLS ON SHORT NETS
+# A hold buffer drives the failing loads of the net that it splits, and the
+# kit's delay cells have the weakest drive of its buffers. On the second
+# release 1.3 run an HB4xp67 drove 10.2 fF of the row-write broadcast at the
+# estimate (244 ps edge at SS) and 11.8 fF in the extraction (285 ps), which
+# took setup at SS from +151.0 ps at the estimate to +85.6 ps; the 15 worst
+# setup paths at the estimate all ran through such cells. The repair resizes a
+# buffer that it has just inserted once its edge passes 80% of the slew limit,
+# so in this session the limit is GRT_HOLD_MAX_SLEW, which keeps the delay
+# cells on nets of a few femtofarads. The written constraints keep the
+# sign-off limit. On the same global route this took the worst setup at SS
+# through a delay cell from +151.0 to +169.0 ps and the broadcast's worst from
+# +151.0 to +185.6 ps, and the delay cells with an edge over 150 ps at SS from
+# 79 to 20, with the hold buffers unchanged at 1,866.
+set_max_transition $::env(GRT_HOLD_MAX_SLEW) [current_design]
+
 global_route -start_incremental
 set_disable_timing -from CLK -to SI $branch_cells
 foreach name $sram_inputs {
