@@ -7,7 +7,8 @@ The hardened block has ENGINES = 7, with 14 fakeram7_256x256 macros.
 Ports, registers, the ring protocol and the effect of each reset are specified in *ACL slice interface*.
 These notes add what placing, wiring, clocking and supplying the copies needs.
 
-Unless a row says otherwise, the figures come from the full sign-off run of the tenth run, one make signoff from a clean checkout at commit 46376e8.
+Unless a row says otherwise, the figures come from the full sign-off run of the tenth run, one make signoff from a clean checkout at commit 46376e8, which made release 1.2.
+Release 1.3 changes the ports' input side, the models and the figures listed in `Release 1.3`_, and its views are the ones in views/.
 In that run the sign-off command and our own checks read the same routed database.
 Figures that rest on the SRAM model are estimates (see `What was not checked`_).
 
@@ -365,7 +366,7 @@ Ring
 
 The slices form one chain on ring_clk.
 ring_out_* of each slice drives ring_in_* of the next, and the last slice returns to the ring controller.
-Each hop needs a chip buffer (BUFx2_ASAP7_75t_R or stronger) at the next copy's ring_in_* pins, because ring_in_* presents up to 25.3 fF, more than the 10 fF that `Port budgets`_ allows on ring_out_*.
+With release 1.2's views each hop needs a chip buffer (BUFx2_ASAP7_75t_R or stronger) at the next copy's ring_in_* pins, because ring_in_* presents up to 25.3 fF, more than the 10 fF that `Port budgets`_ allows on ring_out_*. With release 1.3's views a hop may be wired straight (`Release 1.3`_).
 Each slice adds one ring_clk cycle.
 With ring_in at the west end and ring_out at the east end of the north edge, a chain that runs from west to east through R0 copies keeps each hop short.
 An MY copy has ring_in at the east end, and MX and R180 copies have the ring on their south edge.
@@ -960,13 +961,15 @@ What was not checked
 - Timing. No TT view is written, although sign-off timed TT. Flat timing across copies was run for two copies (see `Two copies at the top`_), not for all 16.
 - Equivalence. The final netlist was compared with scan_en low only, and scan_out was not compared. The shift simulation covers the chains.
 
-Changes at the head, not yet signed off
----------------------------------------
+Release 1.3
+-----------
 
-Everything above describes release 1.2 (the tenth run's database and views in views/).
-The flow at the head of the repository changes the block's ports and models, and no run of it has passed sign-off yet (runs/closure_1_3.rst), so the chip should keep release 1.2's views until the next release.
+The views in views/ are release 1.3's, from the third release 1.3 run (make signoff at 5a92de4, runs/closure_1_3.rst), which passed sign-off.
+The sections above give release 1.2's figures where this section does not replace them. The RTL, the outline, the pin order and the port budgets are unchanged.
 
-- Every data and scan input drives one BUFx2_ASAP7_75t_R placed at its pin, so an input pin is a short stub and one buffer input. In the first run of that flow (make signoff at fe1641e) every input pin but the clocks read 3.30 fF or less in the models (ring_in_first, ring_in_* 3.17 to 3.30 fF, key_* at most 1.18 fF), against 25.39 fF in release 1.2, and make check-views holds them to 5 fF.
+- Every data and scan input drives one BUFx2_ASAP7_75t_R placed within 10 um of its pin, so an input pin is a short stub and one buffer input. Every such input reads 3.38 fF or less in the models (ring_in_first the largest), against 25.39 fF in release 1.2. core_clk reads 9.67 fF and ring_clk 3.26 fF in the fast model. make check-views holds the inputs to 5 fF.
 - The models' input setup and hold are plain tables against the transition at the pin, measured with set_input_transition at 5 to 320 ps with the block's derates. They hold for any driver, read at its own edge. make check-views-fault gives the check tables indexed by eight times the edge they were measured at, and the check must fail on ring_in_* hold and setup.
-- make check-two-copy times the ring hop wired straight, through a BUFx2_ASAP7_75t_R and through a BUFx4_ASAP7_75t_R. In that run all three passed at SS and FF, with the worst hop difference 3.32 ps (hold at SS, ring_in_valid, BUFx2 hop) and A's ring_out_* seeing at most 10.0 fF on the straight hop. With those views a chip buffer at each hop is no longer needed.
+- make check-two-copy times the ring hop wired straight, through a BUFx2_ASAP7_75t_R and through a BUFx4_ASAP7_75t_R. All three pass at SS and FF, with the worst difference 3.32 ps (hold at SS, ring_in_valid, BUFx2 hop) and A's ring_out_* seeing at most 10.39 fF on the straight hop at SS. The chip therefore needs no buffer at each ring hop.
 - The scan pins share the south channel between the SRAMs of engines 2 and 3, and the chains follow the clock tree (runs/scan.rst).
+- Timing inside the block: setup +103.9 ps at SS, hold +6.2 ps at FF (shift) and +6.3 ps (func), port registers within 36.8 ps of the mean core_clk arrival at SS.
+- Power at TT per copy: 138.51 mW on the virus window (48.88 mW in the standard cells), 92.65 mW on the sustained workload and 7.08 mW idle. Static drop at 1.25 times the virus load is 11.32 mV on VDD and 11.68 mV on VSS, against 21 mV.

@@ -1,5 +1,5 @@
-Toward release 1.3: scan order, hold repair by class, input buffers at the pins
-================================================================================
+Release 1.3: scan order, hold repair by class, input buffers at the pins
+========================================================================
 
 Release 1.2 (tenth run) carried 9,862 hold buffers among its 44,374 placed cells.
 The tree's repair added 5,894 of them at 15 ps, the global-route stage 311 and the repair after global routing 3,657 at 25 ps.
@@ -141,13 +141,20 @@ The figures are from make hold-buffers and the flow's logs, on the global-route 
      - +130.1
      - +13.0
      - 0
+   * - E: the second release run's flow (150 ps of setup kept, clock nets split from 45 ps before global routing), hold repair after global routing under a 150 ps slew limit
+     - 1,077
+     - 1,866
+     - 272 / 50 / 688 / 736 / 120
+     - +153.3
+     - +13.1
+     - 0
 
 - A. The chains crossed branches 83 times in place of 2,017, and the leaf walk after the tree took the hops between leaves from 2,566 to 832. But the repair after global routing still buffered the hops inside a branch at 25 ps: the scan flops were handed to the timer by their escaped database names, which matched 27 of 7,212 cells, so the hops stayed in the general class. The repair now looks the cells up by the timer's names and stops unless it finds all of them.
 - B. The tree's repair at 15 ps had put one buffer on about a third of the hops inside a leaf, whose hold lies at 12 to 21 ps. At 13 ps, the smallest class margin, the tree took 1,994 buffers in place of 3,976.
 - C. A delay cell gives the delay of several BUFx2 on less area, and the buffers fell to 1,675. Two HB4xp67 on each of several key_tuple inputs, though, took 317 ps at SS and left setup at +65.8 ps, under the aim of 100 ps.
 - D. With 110 ps of setup kept by every repair, the key inputs took faster cells and setup came back to +130.1 ps, with 1,609 hold buffers.
 
-D went on to routing in the first release run below.
+D went on to routing in the first release run below, and E, made after the second release run, to the third.
 
 First release run: stopped by sign-off
 --------------------------------------
@@ -206,13 +213,125 @@ The worst setup path at SS was the row-write broadcast into engine 6's SRAM B::
 A delay cell of the 0.67 drive that the hold repair put on a net with long wire costs far more at SS on the extraction than the estimate gave it, so the 150 ps of setup kept on the estimate did not reach the aim of 100 ps.
 A load limit on the delay cells in hold repair is the next change.
 
+Third release run
+-----------------
+
+Two changes came after the second run.
+
+- The ECO keeps its legalized database with the new guides (5_4_eco_placed.odb). Where its detailed routing stops, flow/scripts/eco_route_again.sh routes again from that database in sessions of their own (flow/scripts/eco_route.tcl). The first two attempts also destroy the wires of the nets whose pins the router named in DRT-1231, and the third destroys every signal wire and keeps the guides. A stop for any other reason still fails the stage.
+- Delay cells on short nets (trial E). The flow is repeatable at a fixed thread count, and the second run's global route came out again with the same 1,866 hold buffers and +151.0 ps of setup at SS. Its two worst setup paths at SS ran through an HB4xp67 into engine 6's SRAM B, and on the worst the delay cell drove 10.2 fF of the row-write broadcast with a 244 ps edge. The 15 worst paths through a delay cell lay between +151.0 and +180.8 ps, 13 of them into that SRAM's wd_in pins. The hold repair resizes a buffer that it has just inserted once its edge passes 80% of the slew limit, so flow/scripts/grt_hold.tcl now sets a limit of 150 ps in its own session (GRT_HOLD_MAX_SLEW). The written constraints keep sign-off's limit.
+
+The ECO's slew swaps also take the SLVT flavour of a delay cell now, as its hold margin swaps take the flavour of a barred cell. Before, the don't-use list refused it, and a slew miss behind a delay cell went to the repair with new cells.
+
+.. list-table:: Trial E on the second run's global route (global-route estimate at SS)
+   :header-rows: 1
+
+   * - figure
+     - before
+     - after
+   * - worst setup
+     - +151.0 ps
+     - +153.3 ps
+   * - worst setup through a delay cell
+     - +151.0 ps
+     - +169.0 ps
+   * - worst setup into an SRAM wd_in pin
+     - +151.0 ps
+     - +185.6 ps
+   * - hold buffers with an edge over 150 ps
+     - 79
+     - 20
+   * - hold buffers (HB4xp67 / BUFx2)
+     - 1,866 (1,430 / 436)
+     - 1,866 (1,333 / 533)
+   * - worst hold
+     - +13.1 ps
+     - +13.1 ps
+
+``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout at 5a92de4 took 4 h 16 min on a slower machine than the first two runs (2.0 GHz, 15 cores).
+The global route was trial E's, with no overflow.
+Detailed routing took 2 h 18 min 10 s on 14 threads (25.7 GB), with 19,575 violations after the first iteration and none at the end.
+The ECO's extraction read::
+
+    worst slack max 103.9
+    worst slack min 2.8
+    [INFO FLW-0986] ECO misses on the extracted database: setup 0 hold 0 slew 0 capacitance 0 clock_pin_slew 0
+    [INFO FLW-0973] ECO hold margin of 6 ps: 5 swaps, setup 103.9 to 103.9 ps, hold 2.8 to 6.3 ps
+
+So the ECO moved five launching registers in engine 6 from LVT to RVT and routed nothing, and the routing-again path was not needed.
+Sign-off then passed every check but rebuilt, since the views in the repository were still release 1.2's (29 passed)::
+
+    SIGNOFF FAIL acl_slice (not signed off): 29 passed; failed: rebuilt; not applicable: frozen, antenna, levels, record
+
+Every own check passed in the same make: floorplan (input buffers at most 6.3 um from their pins), scan shift, X, gating 96.65%, SLVT 7.03%, idle 8.04%, port-register skew (36.8 ps at SS), the views (every data and scan input at most 3.38 fF), the two-copy timing on all three hops (worst 3.32 ps) and the IR report (11.32 mV on VDD, 11.68 mV on VSS at 1.25 times the virus load).
+The views and runs/signoff.csv of that run were committed at d46d507, where ``signoff run signoff/acl_slice.toml --release`` passed (SIGNOFF PASS, 31 passed, faults and record included).
+
+The worst setup path at SS is still the row-write broadcast into engine 6's SRAM B (write_data[90] to wd_in[90], +103.9 ps), and the worst hold at FF is +6.2 ps in the shift mode (scan_in[1] to the key stage's profile register) and +6.3 ps in the functional mode (key_tuple[40]).
+The mutants check drew the row-engine mutant this time and counted it as the one survivor (29 of 30). The idle SRAM check catches it as the planted fault row_engine_idle.
+
+Release 1.2 against release 1.3
+-------------------------------
+
+.. list-table:: Release 1.2 (tenth run, 46376e8) against release 1.3 (third 1.3 run, 5a92de4)
+   :header-rows: 1
+
+   * - figure
+     - release 1.2
+     - release 1.3
+   * - hold buffers in all
+     - 9,862
+     - 1,866
+   * - scan hops inside a branch / across branches
+     - 3,769 / 3,891
+     - 272 / 50
+   * - register to register / SRAM inputs / ports
+     - 1,314 / 447 / 441
+     - 688 / 736 / 120
+   * - placed cells
+     - 44,374
+     - 36,420
+   * - standard-cell area
+     - 6,425.8 um2
+     - 5,901.0 um2
+   * - wire
+     - 914.3 mm
+     - 920.8 mm
+   * - virus standard-cell power at TT (internal / switching / clock tree)
+     - 51.12 mW (19.43 / 24.33 / 7.29)
+     - 48.88 mW (17.31 / 24.12 / 7.39)
+   * - sustained workload and idle, in all
+     - 93.01 mW, 7.05 mW
+     - 92.65 mW, 7.08 mW
+   * - idle ratio
+     - 7.74%
+     - 8.04%
+   * - IR drop at 1.25 times the virus load, VDD / VSS
+     - 12.62 / 11.78 mV
+     - 11.32 / 11.68 mV
+   * - setup at SS
+     - +141.0 ps
+     - +103.9 ps
+   * - hold at FF
+     - +6.6 ps
+     - +6.2 ps
+   * - port-register skew at SS (core_clk)
+     - 39.4 ps
+     - 36.8 ps
+   * - detailed routing, violations after the first iteration
+     - 2 h 3 min, 19,887
+     - 2 h 18 min 10 s, 19,575
+
+The routing times come from different machines. The second 1.3 run routed on the earlier machine in 51 min 54 s.
+The idle ratio rose because the workload's standard-cell power fell more than idle's.
+
 Open
 ----
 
-- No run of this flow has yet passed sign-off, so release 1.2 remains the signed-off release.
-- The ECO must destroy and route again the wires of nets whose pins lose their access points (DRT-1231).
-- Setup at SS is +85.6 ps at 9400cfb and +88.1 ps at fe1641e, against the aim of 100 ps.
-- The hold buffers at the SRAM inputs rose from 489 to 736 between the two runs, after the engine 3 SRAM gate net was split before routing. That was not traced.
+- Port-register skew is 36.8 ps at SS, within the review's 50 ps but over our own aim of 30 ps.
+- The hold buffers at the SRAM inputs rose from 489 to 736 between the first and the second runs, after the clock nets were split from 45 ps before global routing. They serve the row-write broadcast, whose buffers reach every SRAM, so the count by SRAM does not single out engine 3. The cause was not traced.
+- The comment above the slew limit in flow/scripts/grt_hold.tcl, and the commit that added it, say that the 15 worst setup paths at the estimate ran through delay cells. Only the two worst did. The comment stays as released.
+- The tree's own hold repair runs without the slew limit, and 9 of its hold buffers still have edges over 150 ps at SS on the global-route estimate.
+- The ECO's routing again after DRT-1231 has run only with a stand-in for the router on the floorplan database (pin lookup, wires destroyed, the stop and its message), not on a stopped ECO.
 
 Also tried and left out
 -----------------------

@@ -297,3 +297,33 @@ Slacks are setup at SS in ps (ideal clocks before the tree), hold is the worst o
      - 0 router violations before the ECO
      -
      - closure_1_3.rst
+   * - trial E at global route: the second release run's global route with hold repair after global routing under a 150 ps slew limit
+     - 5a92de4, working tree
+     - global route
+     - +153.3 (estimate)
+     - 0
+     - +13.1 (estimate)
+     - 0
+     -
+     - 1,866 hold buffers
+     - closure_1_3.rst
+   * - third release run toward 1.3, make signoff from a clean checkout
+     - 5a92de4
+     - sign-off, both modes: PASS but rebuilt (views not yet committed); every own check passing; ECO by five RVT swaps, no routing
+     - +103.9
+     - 0
+     - +6.2 at FF
+     - 0
+     - 0 router violations, DRC pass
+     - 55%
+     - closure_1_3.rst
+   * - release 1.3, signoff run --release on the third run's build
+     - d46d507
+     - sign-off with --release
+     - +103.9
+     - 0
+     - +6.2 at FF
+     - 0
+     - DRC pass
+     - 55%
+     - closure_1_3.rst
