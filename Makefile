@@ -9,7 +9,6 @@ LOGS := build/flow/logs/asap7/acl_slice/engines$(ENGINES)
 
 RTL := $(sort $(wildcard rtl/*.sv))
 FLOW_SCRIPTS := $(sort $(wildcard flow/scripts/*.tcl))
-SDC := $(sort $(wildcard constraints/*.sdc))
 
 .PHONY: all test cases model-test bench function synth floorplan place place-timing floorplan-image place-image routed-image early ir-estimate clean FORCE
 .PHONY: density-report cts route eco finish corner-timing check-port-skew check-port-skew-fault views signoff check-idle-power-final
@@ -35,8 +34,10 @@ function:
 
 # FLOW STAGES
 # Each stage runs again only when the content of its own inputs, or an
-# earlier stage, has changed.
-SYNTH_INPUTS := $(RTL) flow/config.mk flow/scripts/synth.tcl $(SDC)
+# earlier stage, has changed. The layout reads the flow's constraints alone
+# (constraints/flow.sdc and the interface part that it sources); the sign-off
+# modes' files are read by the views and sign-off only.
+SYNTH_INPUTS := $(RTL) flow/config.mk flow/scripts/synth.tcl constraints/flow.sdc constraints/interface.sdc
 FLOORPLAN_INPUTS := $(addprefix flow/scripts/,outline.tcl scan_swap.tcl floorplan.tcl pins.tcl tapcell.tcl pdn.tcl mesh_rc.tcl)
 PLACE_INPUTS := $(addprefix flow/scripts/,post_global_place.tcl scan_stitch.tcl clock_branches.tcl port_buffers.tcl)
 
