@@ -743,15 +743,7 @@ def check_abstract(args, problems):
 
 # HAND-OFF CONSTRAINTS
 def check_constraints(args, problems):
-    lib = args.views / f"acl_slice_{args.corners[0]}.lib"
-    try:
-        cell, pins = model_pins(read_liberty(lib))
-    except (OSError, ValueError, IndexError) as error:
-        problems.fail("constraints", f"model {lib} cannot be parsed: {error}")
-        return
-    top = "slice_wrapper"
-    wrapper = args.out / "wrapper_constraints.v"
-    wrapper.write_text(wrapper_verilog(cell, pins, top))
+    netlist = args.views / "acl_slice.v"
     for corner in args.corners:
         for mode in args.modes:
             sdc = args.views / f"acl_slice_{mode}_{corner}.sdc"
@@ -768,12 +760,15 @@ def check_constraints(args, problems):
             if not libs.is_file():
                 problems.fail("constraints", f"no cell library list {libs} from the flat session")
                 continue
+            if not netlist.is_file():
+                problems.fail("constraints", f"no hand-off netlist {netlist}")
+                continue
+            # The constraints name the block's scan flops and SRAM pins, so
+            # they are read on the hand-off netlist.
             environment = {
-                "MODEL_LIB": str((args.views / f"acl_slice_{corner}.lib").resolve()),
+                "NETLIST": str(netlist.resolve()),
                 "MACRO_LIB": args.macro_lib,
                 "CELL_LIBS": " ".join(libs.read_text().split()),
-                "WRAPPER": str(wrapper.resolve()),
-                "WRAPPER_TOP": top,
                 "HANDOFF_SDC": str(sdc.resolve()),
             }
             log = args.out / f"constraints_{mode}_{corner}.log"

@@ -49,17 +49,25 @@ write_timing_model -scene $view_corner $raw
 # MEAN CLOCK ARRIVAL
 # The hand-off constraints give the port budgets against the clock ports,
 # moved by the mean arrival at the registers that the sign-off constraints
-# count from. Shift mode holds scan_en high, which stops the clock at every
-# clock gate in the timer, so its mean counts the free registers alone.
+# count from, with each mode's case analysis as the mode's constraints set it.
 set handle [open $work/clock_arrival_$view_corner.tsv w]
 puts $handle "mode\tclock\tps"
-foreach {mode scan_enable} {func 0 shift 1} {
-  set_case_analysis $scan_enable [get_ports scan_en]
+foreach mode {func shift} {
+  if {$mode eq "func"} {
+    set_case_analysis 0 [get_ports scan_en]
+  } else {
+    source [file join [file dirname [info script]] .. .. constraints shift_case.sdc]
+  }
   foreach clock {core_clk ring_clk} {
     puts $handle [format "%s\t%s\t%.1f" $mode $clock [mean_clock_arrival $clock]]
   }
+  if {$mode eq "func"} {
+    unset_case_analysis [get_ports scan_en]
+  } else {
+    unset_case_analysis $scan_select_pins
+    unset_case_analysis $sram_enable_pins
+  }
 }
-unset_case_analysis [get_ports scan_en]
 close $handle
 
 # SETUP AND HOLD WITH DERATES
