@@ -2,6 +2,12 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(STAGE).odb $::env(STAGE).sdc
 set_propagated_clock [all_clocks]
 
+# Further constraints, read after the stage's own (the bad input of make
+# corner-timing-fault).
+if {[info exists ::env(CORNER_EXTRA_SDC)]} {
+  read_sdc $::env(CORNER_EXTRA_SDC)
+}
+
 # Each corner is timed in a session of its own, since with several corners
 # loaded the fast corner takes the slow clock-to-output of the macros.
 if {[llength $::env(CORNERS)] != 1} {
