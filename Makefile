@@ -118,14 +118,57 @@ floorplan-image: floorplan
 	ODB=$(CURDIR)/$(RESULTS)/2_floorplan.odb IMAGE_WIDTH=640 IMAGE=$(CURDIR)/runs/floorplan_engines$(ENGINES).png \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/save_image.tcl
 
-# Setup and hold of one stage, one corner a session (STAGE=4_cts, 5_1_grt or 6_final).
+# Setup and hold of one stage, one corner a session (STAGE=4_cts, 5_1_grt or
+# 6_final). Each corner fails on negative setup or hold slack, or on no path.
 STAGE ?= 4_cts
+.PHONY: corner-timing-fault
 corner-timing:
 	for corner in slow fast; do \
 	  STAGE=$(STAGE) REPORT=$(CURDIR)/build/flow/reports/asap7/acl_slice/engines$(ENGINES)/$(STAGE)_timing_$$corner.txt \
 	    $(LAYOUT) run RUN_SCRIPT=$(CURDIR)/flow/scripts/corner_timing.tcl CORNERS=$$corner \
 	    RUN_LOG_NAME_STEM=$(STAGE)_timing_$$corner || exit 1; \
 	done
+
+# The verdict must fail on the stage with every cell and wire five times slower
+# on late paths and twenty times faster on early ones.
+corner-timing-fault:
+	! STAGE=$(STAGE) REPORT=$(CURDIR)/build/flow/reports/asap7/acl_slice/engines$(ENGINES)/$(STAGE)_timing_fault.txt \
+	  CORNER_EXTRA_SDC=$(CURDIR)/tests/cases/corner_timing_derate.sdc \
+	  $(LAYOUT) run RUN_SCRIPT=$(CURDIR)/flow/scripts/corner_timing.tcl CORNERS=fast RUN_LOG_NAME_STEM=$(STAGE)_timing_fault
+	grep -q "^CORNER TIMING FAIL: .*setup -[0-9.]* ps, hold -[0-9.]* ps" \
+	  build/flow/reports/asap7/acl_slice/engines$(ENGINES)/$(STAGE)_timing_fault.txt
+
+# SCAN HOPS
+# Setup and hold at the SI pin of every scan flop of the final database under
+# the shift mode's constraints, at SS and FF, each in a session of its own
+# (scripts/scan_hop_timing.tcl). The check must fail under the same
+# constraints with scan_en also held at its port, as the shift mode once held
+# it, which stops the clock at every clock gate in the timer.
+SCAN_HOPS := build/checks/scan_hops
+SCAN_HOPS_RUN = OUT=$(CURDIR)/$(SCAN_HOPS) $(LAYOUT) run RUN_SCRIPT=$(CURDIR)/scripts/scan_hop_timing.tcl NUM_CORES=2
+.PHONY: scan-hop-timing scan-hop-timing-fault gated-hop-hold-fault
+scan-hop-timing: $(FINISHED)
+	status=0; \
+	for corner in slow fast; do \
+	  MODE_SDC=$(CURDIR)/constraints/shift.sdc $(SCAN_HOPS_RUN) CORNERS=$$corner \
+	    RUN_LOG_NAME_STEM=scan_hops_$$corner || status=1; \
+	  grep -h "^SCAN HOP TIMING" $(LOGS)/scan_hops_$$corner.log; \
+	done; \
+	exit $$status
+
+scan-hop-timing-fault: $(FINISHED)
+	! MODE_SDC="$(CURDIR)/constraints/shift.sdc $(CURDIR)/tests/cases/shift_scan_en_port.sdc" \
+	  $(SCAN_HOPS_RUN) CORNERS=fast RUN_LOG_NAME_STEM=scan_hops_fault
+	grep -h "^SCAN HOP TIMING" $(LOGS)/scan_hops_fault.log
+	grep -q "^SCAN HOP TIMING FAIL fast: [1-9][0-9]* checks untimed" $(LOGS)/scan_hops_fault.log
+
+# The build of the sign-off fault gated_hop_hold, in a copy of the project: a
+# hold miss planted on a scan hop between two registers behind clock gates,
+# written over the final database (tests/cases/gated_hop_hold.tcl).
+gated-hop-hold-fault:
+	STAGE=6_final $(LAYOUT) run RUN_SCRIPT=$(CURDIR)/tests/cases/gated_hop_hold.tcl CORNERS=fast NUM_CORES=4 \
+	  RUN_LOG_NAME_STEM=gated_hop_hold
+	grep -h "^GATED HOP HOLD planted" $(LOGS)/gated_hop_hold.log
 
 # Local cell density in 5 um bins of a stage's database (STAGE=3_place, 4_cts...).
 density-report:
@@ -219,7 +262,7 @@ check-floorplan-fault: $(PLACED)
 # database read the placed one unless CHECK_STAGE=6_final names the routed one.
 checks: check-floorplan check-scan check-xprop check-gating check-vt check-idle-power
 
-check-faults: hold-buffers-fault gap-report-fault check-floorplan-fault check-scan-fault check-xprop-fault check-gating-fault check-vt-fault check-idle-power-fault check-idle-sram-fault check-idle-power-vcd-fault ir-report-fault check-eco-undo-fault
+check-faults: hold-buffers-fault gap-report-fault check-floorplan-fault check-scan-fault check-xprop-fault check-gating-fault check-vt-fault check-idle-power-fault check-idle-sram-fault check-idle-power-vcd-fault ir-report-fault check-eco-undo-fault corner-timing-fault scan-hop-timing-fault
 
 check-scan: $(CHECK_DEP)
 	scripts/scan_shift_sim.sh $(CHECK_DB) build/checks/scan_$(CHECK_STAGE)
@@ -580,7 +623,7 @@ signoff: $(FINISHED)
 	status=0; \
 	$(MAKE) --no-print-directory -k NO_REBUILD=1 CHECK_STAGE=6_final STAGE=6_final WINDOW_PS=50 \
 	  check-floorplan check-scan check-xprop check-gating check-vt check-idle-power-final \
-	  corner-timing check-port-skew || status=1; \
+	  corner-timing check-port-skew scan-hop-timing || status=1; \
 	wait; \
 	tail -n 1 $(SIGNOFF_OUT).log; \
 	test "$$(cat $(SIGNOFF_OUT).status)" = 0 || status=1; \

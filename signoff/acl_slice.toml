@@ -111,6 +111,17 @@ build = "make synth"
 command = "make check-idle-power"
 says = "IDLE SRAM CHECK FAIL"
 
+# The shift mode must time the scan hops behind clock gates: a hold miss
+# planted on one, between two registers behind gates, must fail its hold check
+# at FF. The build swaps the hop's launching flop and delay cells to SLVT in
+# the final database, which keeps the routing.
+[[fault]]
+name = "gated_hop_hold"
+build = "make gated-hop-hold-fault"
+fails = "slack:hold/shift/FF"
+needs = ["build/flow/results/asap7/acl_slice/engines$engines/6_final.odb",
+         "build/flow/results/asap7/acl_slice/engines$engines/6_final.sdc"]
+
 # VIEWS
 # The abstract and the timing models in views/ are written by make views from
 # the final database.

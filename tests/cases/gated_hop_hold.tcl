@@ -1,0 +1,98 @@
+# Deliberate test bug: a hold miss planted on one scan hop between two
+# registers that each sit behind a clock gate (the fault gated_hop_hold of the
+# sign-off configuration). It runs on a copy of the project, on the final
+# database, at FF with extracted parasitics and the flow's constraints, which
+# leave scan_en free. The hops are taken from the worst hold paths. On each in
+# turn the launching scan flop and the buffers and delay cells of the hop are
+# swapped to their SLVT flavour, which keeps their footprint and the routing,
+# until one hop misses hold by 3 ps or more. That database is written over the
+# final one. No such hop is an error.
+source [file join [file dirname [info script]] .. .. flow scripts corner_session.tcl]
+source [file join [file dirname [info script]] .. .. flow scripts clock_branches.tcl]
+
+set db [ord::get_db]
+
+proc slvt_master { inst } {
+  set name [[$inst getMaster] getName]
+  if {![regsub {_ASAP7_75t_(L|R)$} $name {_ASAP7_75t_SL} slvt]} {
+    return NULL
+  }
+  return [[ord::get_db] findMaster $slvt]
+}
+
+proc hold_slack { pin_name } {
+  set paths [find_timing_paths -path_delay min -to [get_pins $pin_name]]
+  if {![llength $paths]} {
+    return ""
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+
+set planted ""
+set tried 0
+foreach path [find_timing_paths -path_delay min -group_path_count 4000 -endpoint_path_count 1 -slack_max 40] {
+  set pin_name [get_full_name [get_property $path endpoint]]
+  if {![regexp {^(.*)/SI$} $pin_name - capture_name]} {
+    continue
+  }
+  set capture [$block findInst $capture_name]
+  if {$capture eq "NULL" || ![string match SDFH* [[$capture getMaster] getName]]} {
+    continue
+  }
+  # The launching scan flop, through the buffers and delay cells of the hop.
+  set cells {}
+  set net [[$capture findITerm SI] getNet]
+  set launch NULL
+  while {$net ne "NULL" && ![llength [$net getBTerms]]} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set cell [$driver getInst]
+    if {[string match SDFH* [[$cell getMaster] getName]]} {
+      set launch $cell
+      break
+    }
+    if {![is_buffer $cell]} {
+      break
+    }
+    lappend cells $cell
+    set net [[$cell findITerm A] getNet]
+  }
+  if {$launch eq "NULL"} {
+    continue
+  }
+  set launch_branch [clock_branch $launch]
+  set capture_branch [clock_branch $capture]
+  if {$launch_branch in {free undriven} || $capture_branch in {free undriven}} {
+    continue
+  }
+  incr tried
+  set before [get_property $path slack]
+  set swapped {}
+  foreach inst [concat [list $launch] $cells] {
+    set master [slvt_master $inst]
+    if {$master ne "NULL"} {
+      lappend swapped $inst [$inst getMaster]
+      $inst swapMaster $master
+    }
+  }
+  set after [hold_slack $pin_name]
+  if {$after ne "" && $after <= -3.0} {
+    set planted $pin_name
+    puts [format "GATED HOP HOLD planted at %s (launch %s behind %s, capture behind %s, %d cells swapped): hold %.1f ps before, %.1f ps after" \
+      $pin_name [$launch getName] $launch_branch $capture_branch [expr {[llength $swapped] / 2}] $before $after]
+    break
+  }
+  foreach {inst master} $swapped {
+    $inst swapMaster $master
+  }
+  if {$tried >= 200} {
+    break
+  }
+}
+if {$planted eq ""} {
+  puts "GATED HOP HOLD not planted: none of $tried gated hops missed hold by 3 ps"
+  exit 1
+}
+write_db $::env(RESULTS_DIR)/$::env(STAGE).odb
