@@ -3,10 +3,10 @@
 # sign-off configuration). It runs on a copy of the project, on the final
 # database, at FF with extracted parasitics and the flow's constraints, which
 # leave scan_en free. The hops are taken from the worst hold paths. On each in
-# turn the launching scan flop and the buffers and delay cells of the hop are
-# swapped to their SLVT flavour, which keeps their footprint and the routing,
-# until one hop misses hold by 3 ps or more. That database is written over the
-# final one. No such hop is an error.
+# turn the launching scan flop and the hop's buffers and delay cells are
+# swapped to SLVT and the capturing flop to RVT, which keeps every footprint
+# and the routing, until one hop misses hold by 5 ps or more. That database is
+# written over the final one. No such hop is an error.
 source [file join [file dirname [info script]] .. .. flow scripts corner_session.tcl]
 source [file join [file dirname [info script]] .. .. flow scripts clock_branches.tcl]
 
@@ -20,8 +20,8 @@ proc slvt_master { inst } {
   return [[ord::get_db] findMaster $slvt]
 }
 
-proc hold_slack { pin_name } {
-  set paths [find_timing_paths -path_delay min -to [get_pins $pin_name]]
+proc hold_slack { pin } {
+  set paths [find_timing_paths -path_delay min -to $pin]
   if {![llength $paths]} {
     return ""
   }
@@ -30,13 +30,19 @@ proc hold_slack { pin_name } {
 
 set planted ""
 set tried 0
+# The path ends go stale once a cell is swapped, so endpoints and slacks are
+# taken first.
+set endpoints {}
 foreach path [find_timing_paths -path_delay min -group_path_count 4000 -endpoint_path_count 1 -slack_max 40] {
-  set pin_name [get_full_name [get_property $path endpoint]]
-  if {![regexp {^(.*)/SI$} $pin_name - capture_name]} {
+  lappend endpoints [get_property $path endpoint] [get_property $path slack]
+}
+foreach {pin before} $endpoints {
+  set pin_name [get_full_name $pin]
+  if {![string match */SI $pin_name]} {
     continue
   }
-  set capture [$block findInst $capture_name]
-  if {$capture eq "NULL" || ![string match SDFH* [[$capture getMaster] getName]]} {
+  set capture [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  if {![string match SDFH* [[$capture getMaster] getName]]} {
     continue
   }
   # The launching scan flop, through the buffers and delay cells of the hop.
@@ -68,7 +74,6 @@ foreach path [find_timing_paths -path_delay min -group_path_count 4000 -endpoint
     continue
   }
   incr tried
-  set before [get_property $path slack]
   set swapped {}
   foreach inst [concat [list $launch] $cells] {
     set master [slvt_master $inst]
@@ -77,8 +82,13 @@ foreach path [find_timing_paths -path_delay min -group_path_count 4000 -endpoint
       $inst swapMaster $master
     }
   }
-  set after [hold_slack $pin_name]
-  if {$after ne "" && $after <= -3.0} {
+  set rvt [$db findMaster [regsub {_ASAP7_75t_(L|R|SL)$} [[$capture getMaster] getName] {_ASAP7_75t_R}]]
+  if {$rvt ne "NULL" && $rvt ne [$capture getMaster]} {
+    lappend swapped $capture [$capture getMaster]
+    $capture swapMaster $rvt
+  }
+  set after [hold_slack $pin]
+  if {$after ne "" && $after <= -5.0} {
     set planted $pin_name
     puts [format "GATED HOP HOLD planted at %s (launch %s behind %s, capture behind %s, %d cells swapped): hold %.1f ps before, %.1f ps after" \
       $pin_name [$launch getName] $launch_branch $capture_branch [expr {[llength $swapped] / 2}] $before $after]
@@ -87,12 +97,12 @@ foreach path [find_timing_paths -path_delay min -group_path_count 4000 -endpoint
   foreach {inst master} $swapped {
     $inst swapMaster $master
   }
-  if {$tried >= 200} {
+  if {$tried >= 2000} {
     break
   }
 }
 if {$planted eq ""} {
-  puts "GATED HOP HOLD not planted: none of $tried gated hops missed hold by 3 ps"
+  puts "GATED HOP HOLD not planted: none of $tried gated hops missed hold by 5 ps"
   exit 1
 }
 write_db $::env(RESULTS_DIR)/$::env(STAGE).odb
