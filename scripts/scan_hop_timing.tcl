@@ -4,6 +4,7 @@
 # counts as behind a clock gate or free by the nearest gate above its clock
 # pin. The check fails where an SI pin has no setup or no hold check, where
 # either slack is negative, and where the database has no scan flop.
+source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/6_final.odb
