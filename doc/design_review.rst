@@ -37,7 +37,7 @@ A script or flow run that does not exist yet is marked as such, and so is a scri
    * - 5\. A core reset during a command ends as a good completion, or the command runs after the reset
      - The core raises the acknowledge for a readback, and a core reset then clears the held data, so the ring side returns zeros as good data. A core reset shorter than a ring_clk period is not seen by the ring side, and the core, out of reset, still sees the request level and runs the old command.
      - medium
-     - The core acts only on a request that it has seen rise after its reset ended, and shows not-ready until then. The ring side ends the command with an error when the core was reset during it. The readback and staged-data registers in the core have no reset. Finding 16 extends the not-ready rule.
+     - The core acts only on a request that it has seen rise after its reset ended, and shows not-ready until then. A command whose operation had not completed before the reset ends with an error and never runs later, and one whose operation had completed ends with done or an error. The readback and staged-data registers in the core have no reset. Finding 16 extends the not-ready rule.
      - Bench run +test=core_reset (resets during a row write, during a readback and as a short pulse, checking the error status and that nothing runs later).
    * - 6\. key_ready is still high at the first edge after a core reset asserts
      - core_rst_n falls at 5.3 ns and the key_ready flop clears only at the 6.0 ns edge, so a key is accepted at that edge and lost. ring_out_valid stays high for one ring_clk cycle in the same way.

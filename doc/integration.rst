@@ -389,6 +389,9 @@ Each reaches only the clear pins of its two-flop synchronizer, and the path from
 The chip can assert and release either reset at any time, without synchronizing it and without regard to the other.
 Both edges take effect through clocked copies of the synchronizer output, so the domain's clock must run for the ports to stop and start again.
 A core reset leaves the ring running, and a ring reset leaves the lookups running.
+Either clock may start after the other, with its reset held low until its clock has run for three edges.
+The running domain works alone meanwhile and takes no command from the stopped one.
+A ring command sent before core_clk runs can stay busy until it does.
 
 Counting from the first rising edge of the domain's clock after the reset port changes:
 
@@ -407,7 +410,8 @@ Counting from the first rising edge of the domain's clock after the reset port c
      - first ring word accepted at the 5th or 6th edge, leaving on ring_out one edge later
 
 Which of the two edges applies follows the synchronizer and cannot be predicted.
-A ring command to a copy whose core is in reset, or whose core is reset while the command runs, ends with an error status and never runs later, and software repeats it.
+A ring command to a copy whose core is in reset, or whose core is reset while the command runs, ends with an error status and never runs later, unless its operation had completed before the reset, in which case it ends with done or an error.
+Software repeats a command that ends with an error.
 What each reset clears and keeps is given in *ACL slice interface*, Resets.
 
 Scan

@@ -218,6 +218,7 @@ An entry hits when all of the following hold:
 
 Software places each rule in the bucket that the hash of its own masked value gives, so a key can only hit rules whose cared bits it shares.
 An entry whose bucket is full goes to another group whose care bits are a subset of its own, and the front-table entries that select it list that group too.
+A rule applies to every key whose front-table entry lists its group, so a rule may be spilled only into a group whose listing entries all select keys that may hit it.
 The hardware only probes and merges.
 
 Winners
@@ -287,7 +288,7 @@ Addresses not listed read as zero and ignore writes.
      - COMMAND
      - read, write
      - 0
-     - [2:0] opcode; a write of 1 to 7 starts a command, and a read returns the opcode of the last command started
+     - [2:0] opcode. A write of 1 to 7 starts a command, and bits above [2:0] are ignored on a write. A read returns the opcode of the last command started
    * - 0x01
      - STATUS
      - read
@@ -319,7 +320,7 @@ Registers marked none keep their value through a ring reset, and their power-up 
      - command
      - data
    * - 0
-     - none, the write is ignored and changes no status bit
+     - none, ignored while busy is low and rejected like any COMMAND write while busy is high
      -
    * - 1
      - write the care mask of engine ADDRESS.engine
@@ -345,9 +346,9 @@ Registers marked none keep their value through a ring reset, and their power-up 
 
 STATUS bits:
 
-- busy is high from the write to COMMAND until the command ends.
+- busy is high from the write to COMMAND until the command ends. A command that no reset meets ends within eight ring_clk cycles of the edge that takes its COMMAND write.
 - done is set when a command ends well, and error when it ends with an error. Both clear when the next command starts, and a command that ends at once with an error counts as started.
-- core not ready shows the core's not-ready level after its synchronizer. It is high while the core is in reset and after it, until the core is ready to take a new command.
+- core not ready shows the core's not-ready level after its synchronizer. It reads 1 once core_rst_n has been low for four ring_clk and five core_clk cycles. It reads 0 again four ring_clk and seven core_clk cycles after core_rst_n rises, or four ring_clk and five core_clk cycles after the end of a command that met the reset, whichever is later.
 - rejected is set when a write to COMMAND, ADDRESS or a WDATA register arrives while busy is high. That write is dropped, and the bit clears when the next command starts.
 
 A mask or row command (opcodes 1, 2, 5 and 6) for an engine at ENGINES or above ends at once with an error, and so does any command started while core not ready is high.
@@ -428,12 +429,12 @@ Core reset alone:
 - key_ready stays low until the reset has been released as above, and result_valid stays low until the first key accepted after it has been answered.
 - All care masks are cleared to zero, and the valid bit of every front-table entry is cleared. The value, care and engine fields of the entries keep their values.
 - The SRAM contents are kept. A row write whose SRAM cycle was reached before the reset completes in full, and one not reached is dropped in full.
-- The core's not-ready level is high, so a command in progress and a command started during the reset end with an error and never run later.
+- The core's not-ready level is high, so a command started while core_rst_n is low ends with an error and never runs later, and a command in progress ends as described in `Commands`_. A command started after core_rst_n rises ends at once with an error or runs, depending on what core not ready reads at its start. Because core not ready lags the core by its synchronizer, one started within two ring_clk cycles of the rise can still end with an error, and it then has run once or not at all.
 
 Ring reset alone:
 
 - Words that arrive while the ring logic is in reset are dropped, and ring_out_valid is low once the last accepted word has left. A header that left before the reset may be a lone header.
-- COMMAND and STATUS clear, and the request drops. A core operation already started completes, and its acknowledge is discarded.
+- COMMAND and STATUS clear, and the request drops. A command that is busy when the ring logic enters reset runs once in the core, and its acknowledge is discarded.
 - ADDRESS, WDATA and RDATA keep their values.
 - Lookups continue without a break.
 

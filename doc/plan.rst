@@ -20,7 +20,7 @@ The care mask of an engine names the bits that its rules share, the hash of thos
 
 - The front table holds 16 ternary entries in flops over {key_profile, protocol}. The lowest matching entry gives the probe vector, one bit per engine. An engine outside the vector gets neither its gated clock nor ce_in.
 - Each group engine has a 104-bit care mask, a hash of the masked key to 8 bits, two SRAMs that together hold one 512-bit bucket of four entries, four field-level compares and a bucket winner. With 256 buckets of four entries an engine holds 1,024 rules, 7,168 at ENGINES = 7.
-- Software places an entry whose bucket is full in a sibling group whose care bits are a subset of its own, and lists that group in the front-table entries that select the rule. The hardware only probes and merges this spill.
+- Software places an entry whose bucket is full in a sibling group whose care bits are a subset of its own and that is probed only by keys allowed to hit the rule, and lists that group in the front-table entries that select the rule. The hardware only probes and merges this spill.
 - The first merge level takes the two engines of a facing pair of columns (see `Floorplan`_), and the second level takes the pairs. Both rank candidates on {hit, priority}.
 
 The slice takes a key in each cycle while the ring is quiet, which gives 1.0 G lookups per second.
