@@ -217,8 +217,10 @@ Clocks and modes
      - held 1
 
 Setup uncertainty is 30 ps on core_clk and 300 ps on ring_clk, and hold uncertainty is 10 ps on both.
-Each mode holds scan_en constant, so sign-off times no path from scan_en.
-The chip must therefore change scan_en only while both clocks are stopped.
+The functional mode holds scan_en low at its port.
+The shift mode holds it high at the SE pins of the scan flops and at the SRAMs' ce_in and we_in, not at the port, because OpenSTA passes no clock edge through a clock gate whose SE is held high, and every register behind a gate would go untimed.
+There scan_en reaches the clock gates' SE pins within a 1 ns bound, with no hold check.
+No mode times a change of scan_en against a clock, so the chip must change scan_en only while both clocks are stopped.
 
 core_clk runs from its pin through a feeder to a root at the core centre, and ring_clk has a small tree in the north-west corner.
 The port budgets count from the mean arrival of each clock at the slice's registers, so the chip has to clock the parser and the result receiver with the slice's insertion delay in mind.
@@ -631,6 +633,8 @@ Clock-to-output and output slew are measured with the derates switched off, at e
 The output pins carry no capacitance of their own, since the tables are indexed by the load that the chip puts on the pin.
 An input pin keeps the capacitance that the writer gives it, which lumps the port wire and the first gate together (up to 25.3 fF on ring_in_data[13]).
 The hand-off SDC files (one for each mode and corner) carry the port budgets as plain delays against the clock ports, shifted by the mean register arrival that the session measured without port drivers, and the exceptions with their reasons; they need no helper file.
+The shift files hold scan_en's case on the scan flops' SE pins and the SRAMs' enable pins of the hand-off netlist, so they serve flat timing of the block, and our view check reads every file on that netlist.
+The timing models hold no clock gate, so a chip that reads them can hold scan_en at the slice's pin instead.
 
 Reading the timing models
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -744,7 +748,6 @@ Two behaviours of OpenSTA had to be handled:
 
 Shift mode adds nothing here and is not run.
 The hop and the captures launch and capture on the same edges, so hold is unchanged, and the 10 ns core_clk period only adds setup room.
-OpenSTA also stops the clock at every clock gate while scan_en is high, and in a trial at SS a flat shift run kept 12 of the 164 checks, with the same hold as in the functional mode.
 
 .. list-table:: Worst slack per port group, make check-two-copy on the tenth run's database (ps)
    :header-rows: 1

@@ -132,8 +132,9 @@ The sign-off command `signoff` (version 1.6d) is the project's sign-off and is n
 | `make gap-report` | the hold slack of the global-route estimate beside the extraction's at FF, by endpoint class, from which the hold margins after global routing are taken |
 | `make ir-report`, `make power-report`, `make virus-activity` | drop maps and hot spots at 1.25 times the virus load from the sign-off run, the power table at TT, and the virus window's VCD and SAIF for the chip's own IR tools |
 | `make checks` | the project's own checks: floorplan and scan rules, scan shift, four-state X, gated flops, SLVT share, idle power; `CHECK_STAGE=6_final` runs them on the routed database |
-| `make check-faults` | each own check on its bad input, where it must fail, the two reports' bad inputs, and the ECO's undo of its hold margin swaps on a copy of the routed database |
-| `make corner-timing STAGE=...`, `make check-port-skew STAGE=...` | setup and hold, and port-register skew, one corner a session |
+| `make check-faults` | each own check on its bad input, where it must fail, the two reports' bad inputs, the timing verdict and the scan hop check on theirs, and the ECO's undo of its hold margin swaps on a copy of the routed database |
+| `make corner-timing STAGE=...`, `make check-port-skew STAGE=...` | setup and hold, and port-register skew, one corner a session; each fails on a negative slack or a window missed |
+| `make scan-hop-timing` | setup and hold at every scan flop's SI pin of the final database under the shift constraints, at SS and FF, with the count behind clock gates and free |
 | `make density-report STAGE=...` | cell density in 5 um bins, to judge a placement by |
 | `make routed-image` | the routed layout picture of the final database (runs/routed_engines7.png) |
 | `make ir-estimate` | the early IR estimate on the placed grid |
