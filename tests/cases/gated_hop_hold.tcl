@@ -2,22 +2,30 @@
 # registers that each sit behind a clock gate (the fault gated_hop_hold of the
 # sign-off configuration). It runs on a copy of the project, on the final
 # database, at FF with extracted parasitics and the flow's constraints, which
-# leave scan_en free. The hops are taken from the worst hold paths. On each in
-# turn the launching scan flop and the hop's buffers and delay cells are
-# swapped to SLVT and the capturing flop to RVT, which keeps every footprint
-# and the routing, until one hop misses hold by 5 ps or more. That database is
-# written over the final one. No such hop is an error.
+# leave scan_en free. The hops are taken from the worst hold paths, those
+# through delay cells first. On each in turn the launching scan flop goes to
+# SLVT, each delay cell to the SLVT buffer of its width and the capturing flop
+# to RVT, until one hop misses hold by 5 ps or more. That database is written
+# over the final one, with the routing as it was, so it serves timing only. No
+# such hop is an error.
 source [file join [file dirname [info script]] .. .. flow scripts corner_session.tcl]
 source [file join [file dirname [info script]] .. .. flow scripts clock_branches.tcl]
 
 set db [ord::get_db]
 
-proc slvt_master { inst } {
+# A delay cell becomes the SLVT buffer of its own width (HB2xp67 to BUFx2,
+# HB3xp67 to BUFx3, HB4xp67 to BUFx4), and any other cell its SLVT flavour.
+proc fast_master { inst } {
   set name [[$inst getMaster] getName]
-  if {![regsub {_ASAP7_75t_(L|R)$} $name {_ASAP7_75t_SL} slvt]} {
+  set name [string map {HB2xp67 BUFx2 HB3xp67 BUFx3 HB4xp67 BUFx4} $name]
+  if {![regsub {_ASAP7_75t_(L|R|SL)$} $name {_ASAP7_75t_SL} fast]} {
     return NULL
   }
-  return [[ord::get_db] findMaster $slvt]
+  set master [[ord::get_db] findMaster $fast]
+  if {$master eq "NULL" || $master eq [$inst getMaster]} {
+    return NULL
+  }
+  return $master
 }
 
 proc hold_slack { pin } {
@@ -36,6 +44,7 @@ set endpoints {}
 foreach path [find_timing_paths -path_delay min -group_path_count 4000 -endpoint_path_count 1 -slack_max 40] {
   lappend endpoints [get_property $path endpoint] [get_property $path slack]
 }
+set candidates {}
 foreach {pin before} $endpoints {
   set pin_name [get_full_name $pin]
   if {![string match */SI $pin_name]} {
@@ -73,10 +82,17 @@ foreach {pin before} $endpoints {
   if {$launch_branch in {free undriven} || $capture_branch in {free undriven}} {
     continue
   }
+  lappend candidates [list [llength $cells] $before $pin $pin_name $launch $launch_branch $capture $capture_branch $cells]
+}
+
+# Hops through delay cells first, since swapping those gains the most.
+set candidates [lsort -index 0 -integer -decreasing [lsort -index 1 -real $candidates]]
+foreach candidate $candidates {
+  lassign $candidate - before pin pin_name launch launch_branch capture capture_branch cells
   incr tried
   set swapped {}
   foreach inst [concat [list $launch] $cells] {
-    set master [slvt_master $inst]
+    set master [fast_master $inst]
     if {$master ne "NULL"} {
       lappend swapped $inst [$inst getMaster]
       $inst swapMaster $master
