@@ -140,25 +140,25 @@ corner-timing-fault:
 
 # SCAN HOPS
 # Setup and hold at the SI pin of every scan flop of the final database under
-# the shift mode's constraints, at SS and FF, each in a session of its own
-# (scripts/scan_hop_timing.tcl). The check must fail under the same
-# constraints with scan_en also held at its port, as the shift mode once held
-# it, which stops the clock at every clock gate in the timer.
+# the hand-off shift constraints of each corner, which hold scan_en's case on
+# the pins, at SS and FF, each in a session of its own
+# (scripts/scan_hop_timing.tcl). The check must fail under the sign-off shift
+# constraints, whose case on the scan_en port stops the clock at every clock
+# gate in plain OpenSTA.
 SCAN_HOPS := build/checks/scan_hops
 SCAN_HOPS_RUN = OUT=$(CURDIR)/$(SCAN_HOPS) $(LAYOUT) run RUN_SCRIPT=$(CURDIR)/scripts/scan_hop_timing.tcl NUM_CORES=2
 .PHONY: scan-hop-timing scan-hop-timing-fault gated-hop-hold-fault
-scan-hop-timing: $(FINISHED)
+scan-hop-timing: $(if $(NO_REBUILD),,views)
 	status=0; \
 	for corner in slow fast; do \
-	  MODE_SDC=$(CURDIR)/constraints/shift.sdc $(SCAN_HOPS_RUN) CORNERS=$$corner \
+	  MODE_SDC=$(CURDIR)/$(VIEWS)/acl_slice_shift_$$corner.sdc $(SCAN_HOPS_RUN) CORNERS=$$corner \
 	    RUN_LOG_NAME_STEM=scan_hops_$$corner || status=1; \
 	  grep -h "^SCAN HOP TIMING" $(LOGS)/scan_hops_$$corner.log; \
 	done; \
 	exit $$status
 
 scan-hop-timing-fault: $(FINISHED)
-	! MODE_SDC="$(CURDIR)/constraints/shift.sdc $(CURDIR)/tests/cases/shift_scan_en_port.sdc" \
-	  $(SCAN_HOPS_RUN) CORNERS=fast RUN_LOG_NAME_STEM=scan_hops_fault
+	! MODE_SDC=$(CURDIR)/constraints/shift.sdc $(SCAN_HOPS_RUN) CORNERS=fast RUN_LOG_NAME_STEM=scan_hops_fault
 	grep -h "^SCAN HOP TIMING" $(LOGS)/scan_hops_fault.log
 	grep -q "^SCAN HOP TIMING FAIL fast: [1-9][0-9]* checks untimed" $(LOGS)/scan_hops_fault.log
 
@@ -420,7 +420,8 @@ views: $(FINISHED)
 	    RUN_LOG_NAME_STEM=6_views_$$corner || exit 1; \
 	  for mode in $(VIEWS_MODES); do \
 	    python3 flow/scripts/write_handoff_sdc.py --mode $$mode --corner $$corner \
-	      --arrivals $(VIEWS_WORK)/clock_arrival_$$corner.tsv constraints/$$mode.sdc \
+	      --arrivals $(VIEWS_WORK)/clock_arrival_$$corner.tsv \
+	      $$(test $$mode = shift && echo --pin-case constraints/shift_case.sdc) constraints/$$mode.sdc \
 	      $(VIEWS)/acl_slice_$${mode}_$$corner.sdc || exit 1; \
 	  done; \
 	done
@@ -617,13 +618,13 @@ signoff: $(FINISHED)
 	  echo $$? > build/signoff/views.status; \
 	  ( signoff run $(CONFIG) -j 8 --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) > $(SIGNOFF_OUT).log 2>&1; \
 	    echo $$? > $(SIGNOFF_OUT).status ) & \
-	  ( $(MAKE) --no-print-directory NO_REBUILD=1 check-views check-two-copy power-report > build/signoff/handoff.log 2>&1; \
+	  ( $(MAKE) --no-print-directory NO_REBUILD=1 check-views check-two-copy power-report scan-hop-timing > build/signoff/handoff.log 2>&1; \
 	    echo $$? > build/signoff/handoff.status ) & \
 	  wait ) & \
 	status=0; \
 	$(MAKE) --no-print-directory -k NO_REBUILD=1 CHECK_STAGE=6_final STAGE=6_final WINDOW_PS=50 \
 	  check-floorplan check-scan check-xprop check-gating check-vt check-idle-power-final \
-	  corner-timing check-port-skew scan-hop-timing || status=1; \
+	  corner-timing check-port-skew || status=1; \
 	wait; \
 	tail -n 1 $(SIGNOFF_OUT).log; \
 	test "$$(cat $(SIGNOFF_OUT).status)" = 0 || status=1; \

@@ -1,7 +1,9 @@
 # SCAN SHIFT CASE
-# scan_en is held high on the pins that it selects, not on its port. The timer
-# passes no clock edge through a clock gate whose SE is held at 1, so a case on
-# the port would leave every register behind a gate untimed.
+# The shift mode's case for plain OpenSTA, which passes no clock edge through
+# a clock gate whose SE is held at 1. scan_en is held high on the pins that it
+# selects and stays free at the gates, so every register behind a gate keeps
+# its clock. The hand-off shift constraints take this in place of the case on
+# the port.
 
 # scan flops take SI
 set scan_select_pins [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "name == SE"]

@@ -1,9 +1,9 @@
 # Setup and hold at the scan input of every scan flop of the final database, at
-# one corner, under a mode's constraints as sign-off reads them (MODE_SDC, one
-# or more files), with extracted parasitics and propagated clocks. Each SI pin
-# counts as behind a clock gate or free by the nearest gate above its clock
-# pin. The check fails where an SI pin has no setup or no hold check, where
-# either slack is negative, and where the database has no scan flop.
+# one corner, under the constraints in MODE_SDC (one or more files), with
+# extracted parasitics and propagated clocks. Each SI pin counts as behind a
+# clock gate or free by the nearest gate above its clock pin. The check fails
+# where an SI pin has no setup or no hold check, where either slack is
+# negative, and where the database has no scan flop.
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl

@@ -10,6 +10,7 @@ INCLUDE = re.compile(r"^source \[file join \[file dirname \[info script\]\] (\S+
 HELPER = re.compile(r"^source /opt/signoff/sdc\.tcl$")
 REFERENCE = re.compile(r"^set (\w+) \[at_mean_arrival (\w+)\]$")
 DELAY = re.compile(r"^(set_input_delay|set_output_delay) \{\*\}\$(\w+) (?:(-max|-min) )?(-?[0-9.]+) (.+)$")
+PORT_CASE = re.compile(r"^set_case_analysis 1 \[get_ports scan_en\]$")
 LEFTOVER = re.compile(r"at_mean_arrival|mean_clock_arrival|/opt/signoff|\{\*\}\$|\bsource\b")
 
 
@@ -32,11 +33,16 @@ def number(value):
     return "0" if text in ("0.0", "-0.0") else text
 
 
-def convert(path, arrivals, references, lines):
+def convert(path, arrivals, references, lines, pin_case=None, found=None):
     for line in path.read_text().splitlines():
         stripped = line.strip()
+        if pin_case and PORT_CASE.match(stripped):
+            # OpenSTA stops the clock at a clock gate whose SE is held at 1.
+            convert(pin_case, arrivals, references, lines)
+            found.append(stripped)
+            continue
         if match := INCLUDE.match(stripped):
-            convert(path.parent / match.group(1), arrivals, references, lines)
+            convert(path.parent / match.group(1), arrivals, references, lines, pin_case, found)
             continue
         if HELPER.match(stripped):
             continue
@@ -71,6 +77,8 @@ def main():
     parser.add_argument("--mode", required=True)
     parser.add_argument("--corner", choices=sorted(CORNERS), required=True)
     parser.add_argument("--arrivals", required=True)
+    parser.add_argument("--pin-case", type=pathlib.Path,
+                        help="constraints that replace the case on the scan_en port")
     parser.add_argument("sdc")
     parser.add_argument("output")
     args = parser.parse_args()
@@ -85,7 +93,10 @@ def main():
         "# measured at this corner without port drivers, like the timing model of the corner.",
         "",
     ]
-    convert(pathlib.Path(args.sdc), arrivals, {}, lines)
+    found = []
+    convert(pathlib.Path(args.sdc), arrivals, {}, lines, args.pin_case, found)
+    if args.pin_case and not found:
+        sys.exit(f"write_handoff_sdc: {args.sdc} holds no case on the scan_en port to replace")
     pathlib.Path(args.output).write_text("\n".join(lines) + "\n")
 
 
