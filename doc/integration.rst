@@ -9,6 +9,7 @@ These notes add what placing, wiring, clocking and supplying the copies needs.
 
 Unless a row says otherwise, the figures come from the full sign-off run of the tenth run, one make signoff from a clean checkout at commit 46376e8, which made release 1.2.
 Release 1.3 changes the ports' input side, the models and the figures listed in `Release 1.3`_, and its views are the ones in views/.
+Release 1.4 built the same layout and views again from a clean checkout and changes only the hand-off shift constraints (see `Clocks and modes`_ and `Hand-off views`_).
 In that run the sign-off command and our own checks read the same routed database.
 Figures that rest on the SRAM model are estimates (see `What was not checked`_).
 
@@ -217,10 +218,10 @@ Clocks and modes
      - held 1
 
 Setup uncertainty is 30 ps on core_clk and 300 ps on ring_clk, and hold uncertainty is 10 ps on both.
-The functional mode holds scan_en low at its port.
-The shift mode holds it high at the SE pins of the scan flops and at the SRAMs' ce_in and we_in, not at the port, because OpenSTA passes no clock edge through a clock gate whose SE is held high, and every register behind a gate would go untimed.
-There scan_en reaches the clock gates' SE pins within a 1 ns bound, with no hold check.
-No mode times a change of scan_en against a clock, so the chip must change scan_en only while both clocks are stopped.
+Each mode holds scan_en constant, so sign-off times no path from scan_en.
+The chip must therefore change scan_en only while both clocks are stopped, and allow 2.2 ns at SS before the next clock edge, the time that its buffer chain inside the slice takes to reach its last buffer.
+Sign-off's timer passes the clock through a clock gate whose SE is held high, so its shift mode times every register, those behind the gates included.
+Plain OpenSTA stops the clock at such a gate, so the hand-off shift constraints hold scan_en high on the scan flops' SE pins and the SRAMs' ce_in and we_in instead of the port (see `Hand-off views`_).
 
 core_clk runs from its pin through a feeder to a root at the core centre, and ring_clk has a small tree in the north-west corner.
 The port budgets count from the mean arrival of each clock at the slice's registers, so the chip has to clock the parser and the result receiver with the slice's insertion delay in mind.
@@ -633,8 +634,10 @@ Clock-to-output and output slew are measured with the derates switched off, at e
 The output pins carry no capacitance of their own, since the tables are indexed by the load that the chip puts on the pin.
 An input pin keeps the capacitance that the writer gives it, which lumps the port wire and the first gate together (up to 25.3 fF on ring_in_data[13]).
 The hand-off SDC files (one for each mode and corner) carry the port budgets as plain delays against the clock ports, shifted by the mean register arrival that the session measured without port drivers, and the exceptions with their reasons; they need no helper file.
-The shift files hold scan_en's case on the scan flops' SE pins and the SRAMs' enable pins of the hand-off netlist, so they serve flat timing of the block, and our view check reads every file on that netlist.
+The shift files hold scan_en's case on the scan flops' SE pins and the SRAMs' enable pins of the hand-off netlist, not on the port, so that OpenSTA times the registers behind the clock gates in flat timing of the block, and our view check reads every file on that netlist.
+scan_en itself is left unconstrained there.
 The timing models hold no clock gate, so a chip that reads them can hold scan_en at the slice's pin instead.
+make scan-hop-timing times setup and hold at every scan flop's SI pin under these files at SS and FF.
 
 Reading the timing models
 ~~~~~~~~~~~~~~~~~~~~~~~~~

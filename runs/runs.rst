@@ -327,3 +327,23 @@ Slacks are setup at SS in ps (ideal clocks before the tree), hold is the worst o
      - DRC pass
      - 55%
      - closure_1_3.rst
+   * - release run toward 1.4, make finish from an empty build at 6bd8641, make signoff SIGNOFF_FLAGS=--record at cc0534e in the same clone
+     - 6bd8641, cc0534e
+     - sign-off, both modes: PASS; every own check passing, scan hops under the hand-off shift constraints included; routing and ECO as in release 1.3
+     - +103.9
+     - 0
+     - +6.2 at FF
+     - 0
+     - 0 router violations, DRC pass
+     - 55%
+     - shift_mode.rst
+   * - release 1.4, signoff run --release on that build
+     - cc0534e
+     - sign-off with --release
+     - +103.9
+     - 0
+     - +6.2 at FF
+     - 0
+     - DRC pass
+     - 55%
+     - shift_mode.rst
