@@ -427,7 +427,7 @@ Core reset alone:
 
 - Keys accepted before key_ready falls, and every lookup in flight that has not reached the result register when the logic enters reset, are dropped without a result.
 - key_ready stays low until the reset has been released as above, and result_valid stays low until the first key accepted after it has been answered.
-- All care masks are cleared to zero, and the valid bit of every front-table entry is cleared. The value, care and engine fields of the entries keep their values.
+- All care masks are cleared to zero, and the valid bit of every front-table entry is cleared. The value, care and engine fields of the entries keep their values. A front-table write whose slot cycle ends at the edge where the logic enters reset still writes these three fields.
 - The SRAM contents are kept. A row write whose SRAM cycle was reached before the reset completes in full, and one not reached is dropped in full.
 - The core's not-ready level is high, so a command started while core_rst_n is low ends with an error and never runs later, and a command in progress ends as described in `Commands`_. A command started after core_rst_n rises ends at once with an error or runs, depending on what core not ready reads at its start. Because core not ready lags the core by its synchronizer, one started within two ring_clk cycles of the rise can still end with an error, and it then has run once or not at all.
 

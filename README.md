@@ -118,7 +118,6 @@ Open:
 - Detailed routing spends a third of its time in one guides-tiles iteration that runs almost on one thread.
 - Only the setup trigger of the ECO's undo branch has run, and after an undo the block keeps only the hold that routing left.
 - scan_en reaches its loads through a chain of 19 buffers from the placer's repair, 2.2 ns long at SS. No mode times it, since each holds it constant, and the integration notes ask the chip to change it only with both clocks stopped and to allow that time.
-- A front-table write whose slot cycle ends at the edge where a core reset takes effect still writes the entry's value, care and engine fields, because the entry's clock gate does not see the reset, while *ACL slice interface* says that a core reset keeps them. Only readback shows it, since the valid bit is cleared. Neither the RTL nor the specification has been changed.
 
 ## Use
 
