@@ -42,7 +42,7 @@ A script or flow run that does not exist yet is marked as such, and so is a scri
    * - 6\. key_ready is still high at the first edge after a core reset asserts
      - core_rst_n falls at 5.3 ns and the key_ready flop clears only at the 6.0 ns edge, so a key is accepted at that edge and lost. ring_out_valid stays high for one ring_clk cycle in the same way.
      - high
-     - The reset synchronizers assert asynchronously (non-scan flops with an asynchronous clear, the only flops left out of scan). key_ready and the ring input accept are gated by the reset, first by the synchronizer output and, after finding 15, by its clocked copy. ring_out_valid is not gated, because a word that was registered before the reset is a finished transfer and still leaves, as *ACL slice interface*, Resets, states. The same holds for result_valid.
+     - The reset synchronizers assert asynchronously (non-scan flops with an asynchronous clear). key_ready and the ring input accept are gated by the reset, first by the synchronizer output and, after finding 15, by its clocked copy. ring_out_valid is not gated, because a word that was registered before the reset is a finished transfer and still leaves, as *ACL slice interface*, Resets, states. The same holds for result_valid.
      - Bench runs +test=core_reset and +test=ring_reset (key_valid held high across the assertion, and an access in the first cycle after each reset ends).
    * - 7\. Scan shift clocks and writes the SRAMs
      - With scan_en high all clock gates are open, and ce_in, we_in and addr_in come from shifting flops. About a quarter of the shift edges write a random row, and an unknown address turns the whole model array unknown. wd_in is not stable between writes in shift either.

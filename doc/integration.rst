@@ -394,7 +394,7 @@ Both edges take effect through clocked copies of the synchronizer output, so the
 A core reset leaves the ring running, and a ring reset leaves the lookups running.
 Either clock may start after the other, with its reset held low until its clock has run for three edges.
 The running domain works alone meanwhile and takes no command from the stopped one.
-A ring command sent before core_clk runs can stay busy until it does.
+A ring command sent before core_clk runs ends at once with an error, because the core's not-ready level is set by its reset port without a clock.
 
 Counting from the first rising edge of the domain's clock after the reset port changes:
 
@@ -446,7 +446,7 @@ Both clocks shift at 10 ns (100 MHz) with scan_en held high, and the scan ports 
      - not inverted
 
 No chain mixes the two clocks.
-Only the four flops of the two reset synchronizers stay out of the chains.
+Only the four flops of the two reset synchronizers and the core's acknowledge and not-ready flops stay out of the chains.
 The SDFH scan flop has only an inverted output, so a chain inverts once per flop.
 The lengths follow the placement, and pattern generation must take them from the hand-off netlist.
 While scan_en is high all clock gates are open and no SRAM is read or written.

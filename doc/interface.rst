@@ -348,7 +348,7 @@ STATUS bits:
 
 - busy is high from the write to COMMAND until the command ends. A command that no reset meets ends within eight ring_clk cycles of the edge that takes its COMMAND write.
 - done is set when a command ends well, and error when it ends with an error. Both clear when the next command starts, and a command that ends at once with an error counts as started.
-- core not ready shows the core's not-ready level after its synchronizer. It reads 1 once core_rst_n has been low for four ring_clk and five core_clk cycles. It reads 0 again four ring_clk and seven core_clk cycles after core_rst_n rises, or four ring_clk and five core_clk cycles after the end of a command that met the reset, whichever is later.
+- core not ready shows the core's not-ready level after its synchronizer. It reads 1 once core_rst_n has been low for four ring_clk cycles, whether core_clk runs or not. It reads 0 again four ring_clk and seven core_clk cycles after core_rst_n rises, or four ring_clk and five core_clk cycles after the end of a command that met the reset, whichever is later.
 - rejected is set when a write to COMMAND, ADDRESS or a WDATA register arrives while busy is high. That write is dropped, and the bit clears when the next command starts.
 
 A mask or row command (opcodes 1, 2, 5 and 6) for an engine at ENGINES or above ends at once with an error, and so does any command started while core not ready is high.
@@ -446,5 +446,5 @@ Scan
 
 scan_en high selects shift.
 While scan_en is high, every clock gate is open and every SRAM's chip enable and write enable are held low, so shift never writes or reads a memory.
-Chains 0 to 6 hold core_clk flops and chain 7 holds ring_clk flops, and only the flops of the two reset synchronizers are left out.
+Chains 0 to 6 hold core_clk flops and chain 7 holds ring_clk flops. Only the flops of the two reset synchronizers and the core's acknowledge and not-ready flops are left out.
 SDFH scan flops have only an inverted output, so a chain may invert the data that passes through it.

@@ -184,7 +184,8 @@ Resets
 ------
 
 Each domain has a two-flop reset synchronizer that clears asynchronously when its reset port falls and releases on the clock.
-These are the only flops with an asynchronous clear, and the only ones left out of scan.
+The core synchronizer's output also clears the core's acknowledge level and sets its not-ready level asynchronously, so the ring side sees the core in reset even before core_clk has run.
+These six are the only flops with an asynchronous clear or preset, and the only ones left out of scan.
 The output of the synchronizer is sampled again by two ordinary flops in the same domain.
 The first of these can go metastable when the reset asserts between edges, and the second gives a clean level.
 
@@ -538,7 +539,7 @@ Scan
 
 The design has full scan in eight chains.
 Chains 0 to 6 hold core_clk flops and chain 7 holds ring_clk flops, and no chain mixes the two clocks, which avoids lockup latches.
-Only the flops of the two reset synchronizers are left out, because ASAP7 has no scan flop with an asynchronous clear.
+Only the six flops with an asynchronous clear or preset are left out, because ASAP7 has no scan flop with either.
 At ENGINES = 7 the chains hold 6,708 core_clk flops, 958 or 959 in each core chain, and 574 ring_clk flops.
 
 Synthesis maps flops to DFFHQN cells, and our script swaps them to SDFH after the floorplan and stitches the chains after global placement.

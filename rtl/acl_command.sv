@@ -4,6 +4,7 @@ module acl_command #(
 ) (
   input  logic                        clk,
   input  logic                        scan_en,
+  input  logic                        released,     // low from the reset's assertion
   input  logic                        reset,
 
   // RING BOUNDARY
@@ -72,13 +73,8 @@ module acl_command #(
   always_ff @(posedge clk) begin
     if (reset) begin
       state <= IDLE;
-      cmd_not_ready <= 1'b1;
-      cmd_ack <= 1'b0;
       slot_ready <= 1'b1;
     end else begin
-      if (!request) begin
-        cmd_not_ready <= 1'b0;
-      end
       slot_ready <= ~start;
       case (state)
         IDLE: begin
@@ -92,16 +88,36 @@ module acl_command #(
         BUSY: begin
           if (operation_stage[4]) begin
             state <= DONE;
-            cmd_ack <= 1'b1;
           end
         end
         default: begin
           if (!request) begin
             state <= IDLE;
-            cmd_ack <= 1'b0;
           end
         end
       endcase
+    end
+  end
+
+  // HANDSHAKE LEVELS
+  // The synchronizer's first pair of flops clears asynchronously, so both levels
+  // show the reset to the ring side even while core_clk has not yet run.
+  always_ff @(posedge clk or negedge released) begin
+    if (!released) begin
+      cmd_not_ready <= 1'b1;
+      cmd_ack <= 1'b0;
+    end else if (reset) begin
+      cmd_not_ready <= 1'b1;
+      cmd_ack <= 1'b0;
+    end else begin
+      if (!request) begin
+        cmd_not_ready <= 1'b0;
+      end
+      if ((state == BUSY) & operation_stage[4]) begin
+        cmd_ack <= 1'b1;
+      end else if ((state == DONE) & ~request) begin
+        cmd_ack <= 1'b0;
+      end
     end
   end
 

@@ -2,6 +2,7 @@
 module acl_reset_sync (
   input  logic rst_n,
   input  logic clk,
+  output logic released,  // asynchronous assertion, release at an edge
   output logic reset
 );
 
@@ -24,6 +25,7 @@ module acl_reset_sync (
     hold_q <= {hold_q[0], sync_q[1]};
   end
 
+  assign released = sync_q[1];
   assign reset = ~hold_q[1];
 
 endmodule

@@ -25,6 +25,7 @@ module acl_slice #(
   output logic [7:0]   scan_out
 );
 
+  logic                        core_released;
   logic                        core_reset;
   logic                        ring_reset;
   logic                        cmd_req;
@@ -60,15 +61,17 @@ module acl_slice #(
 
   // RESETS
   acl_reset_sync u_core_reset (
-    .rst_n(core_rst_n),
-    .clk  (core_clk),
-    .reset(core_reset)
+    .rst_n   (core_rst_n),
+    .clk     (core_clk),
+    .released(core_released),
+    .reset   (core_reset)
   );
 
   acl_reset_sync u_ring_reset (
-    .rst_n(ring_rst_n),
-    .clk  (ring_clk),
-    .reset(ring_reset)
+    .rst_n   (ring_rst_n),
+    .clk     (ring_clk),
+    .released(),
+    .reset   (ring_reset)
   );
 
   // REGISTER RING
@@ -99,6 +102,7 @@ module acl_slice #(
   ) u_command (
     .clk            (core_clk),
     .scan_en        (scan_en),
+    .released       (core_released),
     .reset          (core_reset),
     .cmd_req        (cmd_req),
     .cmd_opcode     (cmd_opcode),

@@ -282,10 +282,9 @@ set plain 0
 set kept_out 0
 set unconnected 0
 foreach inst $flops {
-  set name [$inst getName]
   set master [[$inst getMaster] getName]
   if {![regexp {^SDF} $master]} {
-    if {[regexp {u_(core|ring)_reset.sync_q} $name]} {
+    if {[string match DFFASRHQN* $master]} {
       incr kept_out
     } else {
       incr plain
@@ -296,8 +295,8 @@ foreach inst $flops {
     incr unconnected
   }
 }
-result scan/flops [expr {$plain == 0}] "[llength $flops] flops, $plain without scan, $kept_out reset synchronizer flops left out"
-result scan/kept_out [expr {$kept_out == 4}] "$kept_out flops left out, wanted the 4 of the two reset synchronizers"
+result scan/flops [expr {$plain == 0}] "[llength $flops] flops, $plain without scan, $kept_out flops with an asynchronous clear or preset left out"
+result scan/kept_out [expr {$kept_out == 6}] "$kept_out flops left out, wanted the 4 of the two reset synchronizers and the core's acknowledge and not-ready flops"
 result scan/enable [expr {$unconnected == 0}] "$unconnected scan flops with SE off scan_en"
 
 set open_gates 0

@@ -5,18 +5,17 @@ lassign $::env(TIELO_CELL_AND_PORT) tie_cell tie_pin
 set tie_master [$db findMaster $tie_cell]
 
 # FLOPS
-# The two reset synchronizers have an asynchronous clear, which no ASAP7
-# scan flop offers, so they stay out of scan. Every other flop must be a
-# plain DFFHQN by now.
+# The two reset synchronizers and the core's acknowledge and not-ready levels
+# have an asynchronous clear or preset, which no ASAP7 scan flop offers, so
+# they stay out of scan. Every other flop must be a plain DFFHQN by now.
 set swaps {}
 set kept_out {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   set name [$inst getName]
-  set synchronizer [regexp {u_(core|ring)_reset\.sync_q} $name]
-  if {[string match DFFHQN* $master] && !$synchronizer} {
+  if {[string match DFFHQN* $master]} {
     lappend swaps $name
-  } elseif {[string match DFFASRHQN* $master] && $synchronizer} {
+  } elseif {[string match DFFASRHQN* $master]} {
     lappend kept_out $name
   } elseif {[regexp {^(DFF|DHL|DLL|SDFL)} $master]} {
     utl::error FLW 911 "$name ($master) has no scan replacement."
@@ -80,6 +79,6 @@ dict for {swap flops} $swapped {
 utl::info FLW 913 "Scan flops [llength $swaps], left out [llength $kept_out] ([join [lsort $kept_out] {, }])"
 utl::info FLW 914 "Scan tie cells [expr {($count + 15) / 16}]"
 utl::info FLW 915 "Clock gates $gates, test enable moved to scan_en on $rewired"
-if {[llength $kept_out] != 4} {
-  utl::error FLW 916 "Expected the 4 reset synchronizer flops outside scan, found [llength $kept_out]."
+if {[llength $kept_out] != 6} {
+  utl::error FLW 916 "Expected 6 flops with an asynchronous clear or preset outside scan, found [llength $kept_out]."
 }
