@@ -12,13 +12,13 @@ FLOW_SCRIPTS := $(sort $(wildcard flow/scripts/*.tcl))
 
 .PHONY: all test cases model-test bench function synth floorplan place place-timing floorplan-image place-image routed-image early ir-estimate clean FORCE
 .PHONY: density-report cts route eco finish corner-timing check-port-skew check-port-skew-fault views signoff check-idle-power-final
-.PHONY: checks check-faults check-floorplan check-floorplan-fault check-scan check-scan-fault check-xprop check-xprop-fault
+.PHONY: checks check-faults check-floorplan check-floorplan-fault check-scan check-scan-fault check-xprop check-xprop-fault check-clock-start check-clock-start-fault
 .PHONY: check-gating check-gating-fault check-vt check-vt-fault check-idle-power check-idle-power-fault check-idle-sram-fault check-idle-power-vcd-fault
 
 all: place
 
 # TESTS
-test: model-test function place early check-floorplan check-floorplan-fault check-scan check-xprop check-gating check-vt
+test: model-test function place early check-floorplan check-floorplan-fault check-scan check-xprop check-clock-start check-clock-start-fault check-gating check-vt
 
 model-test:
 	python3 -m pytest -q model
@@ -260,9 +260,9 @@ check-floorplan-fault: $(PLACED)
 # OWN CHECKS
 # Each check also has a bad input on which it must fail. The checks on a
 # database read the placed one unless CHECK_STAGE=6_final names the routed one.
-checks: check-floorplan check-scan check-xprop check-gating check-vt check-idle-power
+checks: check-floorplan check-scan check-xprop check-clock-start check-gating check-vt check-idle-power
 
-check-faults: hold-buffers-fault gap-report-fault check-floorplan-fault check-scan-fault check-xprop-fault check-gating-fault check-vt-fault check-idle-power-fault check-idle-sram-fault check-idle-power-vcd-fault ir-report-fault check-eco-undo-fault corner-timing-fault scan-hop-timing-fault
+check-faults: hold-buffers-fault gap-report-fault check-floorplan-fault check-scan-fault check-xprop-fault check-clock-start-fault check-gating-fault check-vt-fault check-idle-power-fault check-idle-sram-fault check-idle-power-vcd-fault ir-report-fault check-eco-undo-fault corner-timing-fault scan-hop-timing-fault
 
 check-scan: $(CHECK_DEP)
 	scripts/scan_shift_sim.sh $(CHECK_DB) build/checks/scan_$(CHECK_STAGE)
@@ -282,6 +282,21 @@ check-xprop-fault:
 	! cmp -s rtl/acl_merge.sv build/checks/xprop_fault/rtl/acl_merge.sv
 	! scripts/check_xprop.sh --engines $(ENGINES) --rtl build/checks/xprop_fault/rtl --out build/checks/xprop_fault/run > build/checks/xprop_fault.log
 	grep -q "^XCHECK unknown result_valid" build/checks/xprop_fault.log
+
+# Commands sent before core_clk runs, in Icarus and in two-state Verilator runs
+# from random power-up states. The bad input gives the core's handshake levels
+# back their synchronous reset alone.
+check-clock-start:
+	scripts/check_clock_start.sh --engines $(ENGINES) --out build/checks/clock_start
+
+check-clock-start-fault:
+	rm -rf build/checks/clock_start_fault
+	mkdir -p build/checks/clock_start_fault
+	cp -r rtl build/checks/clock_start_fault/
+	patch -s -p1 -d build/checks/clock_start_fault < tests/cases/clock_start_no_preset.patch
+	! scripts/check_clock_start.sh --engines $(ENGINES) --rtl build/checks/clock_start_fault/rtl --out build/checks/clock_start_fault/run > build/checks/clock_start_fault.log
+	grep -q "^icarus: CLOCKSTART FAIL" build/checks/clock_start_fault.log
+	grep -Eq "^verilator: [0-9]+ seeds run, [1-9][0-9]* failed" build/checks/clock_start_fault.log
 
 check-gating: $(CHECK_DEP)
 	python3 scripts/check_gating.py $(CHECK_DB)
@@ -623,7 +638,7 @@ signoff: $(FINISHED)
 	  wait ) & \
 	status=0; \
 	$(MAKE) --no-print-directory -k NO_REBUILD=1 CHECK_STAGE=6_final STAGE=6_final WINDOW_PS=50 \
-	  check-floorplan check-scan check-xprop check-gating check-vt check-idle-power-final \
+	  check-floorplan check-scan check-xprop check-clock-start check-gating check-vt check-idle-power-final \
 	  corner-timing check-port-skew || status=1; \
 	wait; \
 	tail -n 1 $(SIGNOFF_OUT).log; \
