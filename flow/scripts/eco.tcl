@@ -74,6 +74,16 @@ proc barred_master {name} {
   return 0
 }
 
+# The buffer at each input pin is dont_touch, to keep it where the floorplan
+# put it. Its slower flavour has the same footprint and pins, so a hold path
+# from the port swaps it like a register.
+proc swap_master {inst master} {
+  set kept [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  $inst swapMaster $master
+  $inst setDoNotTouch $kept
+}
+
 proc hold_margin_swaps {margin} {
   set setup_before [sta::worst_slack -max]
   set hold_before [sta::worst_slack -min]
@@ -107,7 +117,7 @@ proc hold_margin_swaps {margin} {
         lappend left "$end from [$inst getName] ($master_name)"
         continue
       }
-      $inst swapMaster $master
+      swap_master $inst $master
       dict set swapped [$inst getName] [list $master_name $slower \
         [format "%s at %.1f ps" $end [get_property $path slack]]]
       incr count
@@ -123,7 +133,7 @@ proc hold_margin_swaps {margin} {
       && ($setup_after < 0 || $hold_after < $hold_before
           || [tcl::mathop::+ {*}[dict values $misses]] > 0)} {
     dict for {name change} $swapped {
-      [[ord::get_db_block] findInst $name] swapMaster [[ord::get_db] findMaster [lindex $change 0]]
+      swap_master [[ord::get_db_block] findInst $name] [[ord::get_db] findMaster [lindex $change 0]]
     }
     utl::warn FLW 974 "ECO undid [dict size $swapped] hold margin swaps (setup [format %.1f $setup_after] ps, hold [format %.1f $hold_after] ps, misses $misses)."
     return [dict create]
@@ -151,6 +161,23 @@ if {[tcl::mathop::+ {*}[dict values $misses]] == 0} {
     utl::info FLW 984 "ECO found nothing to repair, 5_route.odb is the routed database."
   }
   exit
+}
+
+# SMALL HOLD MISSES BY THRESHOLD VOLTAGE
+# The first release 1.5 run's extraction missed hold by 2.4 ps at one endpoint
+# and nothing else. The repair below took 51 hold buffers and 5 other buffers,
+# and their routing ran for over an hour and then stopped on DRT-1231. Where
+# hold is the only miss and lies within the hold margin, the launching
+# registers first go one flavour slower as for the margin. The swaps stand only
+# where no miss is left, setup stays met and hold gets no worse.
+if {[dict get $misses hold] && [sta::worst_slack -min] > -$::env(ECO_HOLD_MARGIN)
+    && [tcl::mathop::+ {*}[dict values $misses]] == 1} {
+  if {[dict size [hold_margin_swaps $::env(ECO_HOLD_MARGIN)]] > 0} {
+    report_state "after the hold margin swaps"
+    orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+    utl::info FLW 984 "ECO mended hold by threshold voltage alone."
+    exit
+  }
 }
 
 # SLEW MISSES BY THRESHOLD VOLTAGE
