@@ -10,7 +10,8 @@ These notes add what placing, wiring, clocking and supplying the copies needs.
 Unless a row says otherwise, the figures come from the full sign-off run of the tenth run, one make signoff from a clean checkout at commit 46376e8, which made release 1.2.
 Release 1.3 changes the ports' input side, the models and the figures listed in `Release 1.3`_, and its views are the ones in views/.
 Release 1.4 built the same layout and views again from a clean checkout and changes only the hand-off shift constraints (see `Clocks and modes`_ and `Hand-off views`_).
-In that run the sign-off command and our own checks read the same routed database.
+Release 1.5 changes the RTL of the core's handshake toward the ring side and has a new layout, and its views are the ones in views/ (`Release 1.5`_).
+In each release run the sign-off command and our own checks read the same routed database.
 Figures that rest on the SRAM model are estimates (see `What was not checked`_).
 
 Outline
@@ -432,14 +433,10 @@ Both clocks shift at 10 ns (100 MHz) with scan_en held high, and the scan ports 
      - clock
      - flops
      - scan_in to scan_out
-   * - 0, 1, 2, 4, 5
+   * - 0 to 6
      - core_clk
      - 961
      - inverted
-   * - 3, 6
-     - core_clk
-     - 962
-     - not inverted
    * - 7
      - ring_clk
      - 574
@@ -450,7 +447,7 @@ Only the four flops of the two reset synchronizers and the core's acknowledge an
 The SDFH scan flop has only an inverted output, so a chain inverts once per flop.
 The lengths follow the placement, and pattern generation must take them from the hand-off netlist.
 While scan_en is high all clock gates are open and no SRAM is read or written.
-Our shift simulation on the routed block (every chain, 7,303 flops) holds both resets inactive, and the chip's test mode should do the same.
+Our shift simulation on the routed block (every chain, 7,301 flops) holds both resets inactive, and the chip's test mode should do the same.
 
 Supply and IR drop
 ------------------
@@ -974,7 +971,7 @@ What was not checked
 Release 1.3
 -----------
 
-The views in views/ are release 1.3's, from the third release 1.3 run (make signoff at 5a92de4, runs/closure_1_3.rst), which passed sign-off.
+The third release 1.3 run (make signoff at 5a92de4, runs/closure_1_3.rst) passed sign-off.
 The sections above give release 1.2's figures where this section does not replace them. The RTL, the outline, the pin order and the port budgets are unchanged.
 
 - Every data and scan input drives one BUFx2_ASAP7_75t_R placed within 10 um of its pin, so an input pin is a short stub and one buffer input. Every such input reads 3.38 fF or less in the models (ring_in_first the largest), against 25.39 fF in release 1.2. core_clk reads 9.67 fF and ring_clk 3.26 fF in the fast model. make check-views holds the inputs to 5 fF.
@@ -983,3 +980,15 @@ The sections above give release 1.2's figures where this section does not replac
 - The scan pins share the south channel between the SRAMs of engines 2 and 3, and the chains follow the clock tree (runs/scan.rst).
 - Timing inside the block: setup +103.9 ps at SS, hold +6.2 ps at FF (shift) and +6.3 ps (func), port registers within 36.8 ps of the mean core_clk arrival at SS.
 - Power at TT per copy: 138.51 mW on the virus window (48.88 mW in the standard cells), 92.65 mW on the sustained workload and 7.08 mW idle. Static drop at 1.25 times the virus load is 11.32 mV on VDD and 11.68 mV on VSS, against 21 mV.
+
+Release 1.5
+-----------
+
+The views in views/ are release 1.5's, from make finish in a clean checkout and make signoff at b8cbc52 (runs/clock_start.rst).
+The outline, the pin order, the port budgets and the input buffers at the pins are those of release 1.3.
+
+- The core's acknowledge and not-ready levels are cleared and set by the core reset synchronizer without a clock, so the ring side reads core not ready while core_rst_n is low even before core_clk has run. These two flops stay out of scan, and each core chain holds 961 flops.
+- The ECO swapped the BUFx2 at 49 key_tuple and key_profile pins from LVT to RVT, which has the same footprint, to mend a hold miss of 2.4 ps at FF. Every data and scan input reads 3.73 fF or less in the models (ring_in_valid the largest), core_clk 10.17 fF and ring_clk 3.21 fF, worst of the four models.
+- make check-two-copy passes with the ring hop wired straight, through a BUFx2_ASAP7_75t_R and through a BUFx4_ASAP7_75t_R, with the worst difference 4.17 ps (SS, ring_in_data[0], BUFx2 hop).
+- Timing inside the block: setup +127.2 ps at SS, hold +8.6 ps at FF in both modes, port registers within 32.1 ps of the mean core_clk arrival at SS.
+- Power at TT per copy: 139.25 mW on the virus window (48.47 mW in the standard cells), 92.46 mW on the sustained workload and 7.09 mW idle. Static drop at 1.25 times the virus load is 11.82 mV on VDD and 12.21 mV on VSS, against 21 mV.

@@ -540,7 +540,7 @@ Scan
 The design has full scan in eight chains.
 Chains 0 to 6 hold core_clk flops and chain 7 holds ring_clk flops, and no chain mixes the two clocks, which avoids lockup latches.
 Only the six flops with an asynchronous clear or preset are left out, because ASAP7 has no scan flop with either.
-At ENGINES = 7 the chains hold 6,708 core_clk flops, 958 or 959 in each core chain, and 574 ring_clk flops.
+At ENGINES = 7 the chains hold 6,727 core_clk flops, 961 in each core chain, and 574 ring_clk flops.
 
 Synthesis maps flops to DFFHQN cells, and our script swaps them to SDFH after the floorplan and stitches the chains after global placement.
 SDFH has only an inverted output, and a chain may invert the data that passes through it.
@@ -551,6 +551,7 @@ The chain order follows the clock tree, because a scan hop between flops on diff
 - A chain visits its parts of branches along a serpentine of their centroids, so that both ends lie at its south, and walks each part by nearest neighbour.
 - After the tree is built, each chain is walked again inside every part of a branch, one leaf net after another, so that most hops join two flops on the same leaf net. The chains keep their flops, their parts of branches and their end flops.
 - The scan pins share the south channel between SRAMs that lies nearest to the middle of the die, and each scan input drives a buffer at its pin.
+
 The stages of each data synchronizer are stitched in order, so that a first stage feeds only its second stage and no chain ends on a first stage.
 Shift runs both clocks at 10 ns.
 

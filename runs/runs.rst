@@ -347,3 +347,23 @@ Slacks are setup at SS in ps (ideal clocks before the tree), hold is the worst o
      - DRC pass
      - 55%
      - shift_mode.rst
+   * - release run toward 1.5, make finish from an empty build at 0585996 (mended core handshake levels)
+     - 0585996
+     - ECO routing of 51 hold buffers and 5 buffers, stopped on DRT-1231 after 70 min; routing again stopped at its first iteration
+     - +127.2 (extraction before the ECO)
+     - 0
+     - -2.4 (extraction before the ECO)
+     - 0
+     - 0 router violations before the ECO
+     - 55%
+     - clock_start.rst
+   * - the same build, ECO and final stages again at 6ebe530, make signoff at b8cbc52
+     - 6ebe530, b8cbc52
+     - sign-off, both modes: PASS (--record run); every own check passing; ECO by 49 input buffer swaps, no routing
+     - +127.2
+     - 0
+     - +8.6 at FF
+     - 0
+     - 0 router violations, DRC pass
+     - 55%
+     - clock_start.rst
